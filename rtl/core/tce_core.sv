@@ -355,8 +355,9 @@ module tce_core (
   );
 
   // Register the slice ports, one copy for each slice at its corner of the
-  // die. The copies are equal by construction, so the blocks carry keep to
-  // stop synthesis from merging them.
+  // die. The copies are equal by construction, so each slice has blocks of its
+  // own that carry keep. Copies that share one block are narrowed to a single
+  // flop, keep or not, because synthesis merges equal bits of one register.
   logic [3:0]        pair_valid_q;
   logic [3:0][15:0]  pair_act_q;
   logic [3:0][1:0]   pair_row_q;
@@ -377,24 +378,24 @@ module tce_core (
   logic [3:0][6:0]   drain_col_q;
   logic [3:0]        drain_last_q;
 
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      pair_valid_q   <= 4'd0;
-      weight_valid_q <= 4'd0;
-      reg_valid_q    <= 4'd0;
-      drain_valid_q  <= 4'd0;
-    end else begin
-      pair_valid_q   <= {4{cmd_pair_valid}};
-      weight_valid_q <= cmd_weight_valid;
-      reg_valid_q    <= cmd_reg_valid;
-      drain_valid_q  <= {4{cmd_drain_valid}};
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_port
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        pair_valid_q[slice]   <= 1'b0;
+        weight_valid_q[slice] <= 1'b0;
+        reg_valid_q[slice]    <= 1'b0;
+        drain_valid_q[slice]  <= 1'b0;
+      end else begin
+        pair_valid_q[slice]   <= cmd_pair_valid;
+        weight_valid_q[slice] <= cmd_weight_valid[slice];
+        reg_valid_q[slice]    <= cmd_reg_valid[slice];
+        drain_valid_q[slice]  <= cmd_drain_valid;
+      end
     end
-  end
 
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
+    (* keep *)
+    always_ff @(posedge core_clk) begin
       pair_act_q[slice]         <= cmd_pair_act;
       pair_row_q[slice]         <= cmd_pair_row;
       pair_col_q[slice]         <= cmd_pair_col;

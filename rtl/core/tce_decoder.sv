@@ -381,7 +381,11 @@ module tce_decoder (
           beat_count <= 9'd0;
           if (header_error) begin
             packet_error <= 1'b1;
-            state        <= header_last ? HEADER : DISCARD;
+            if (header_last) begin
+              state <= HEADER;
+            end else begin
+              state <= DISCARD;
+            end
             if (header_config) begin
               layer_valid <= 1'b0;
             end
@@ -411,7 +415,11 @@ module tce_decoder (
         WEIGHTS: begin
           if (head_valid && length_error) begin
             packet_error <= 1'b1;
-            state        <= head_last ? HEADER : DISCARD;
+            if (head_last) begin
+              state <= HEADER;
+            end else begin
+              state <= DISCARD;
+            end
           end else if (weight_valid) begin
             beat_count <= beat_count + 9'd1;
             if (beat_is_final) begin
@@ -427,7 +435,11 @@ module tce_decoder (
         ROW: begin
           if (head_valid && length_error) begin
             packet_error <= 1'b1;
-            state        <= head_last ? HEADER : DISCARD;
+            if (head_last) begin
+              state <= HEADER;
+            end else begin
+              state <= DISCARD;
+            end
           end else if (pixel_valid && pixel_ready) begin
             beat_count <= beat_count + 9'd1;
             if (beat_is_final) begin

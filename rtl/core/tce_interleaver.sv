@@ -89,6 +89,7 @@ module tce_interleaver #(
   logic                                   response_drop;
   logic                                   response_last;
   logic                                   response_layer_end;
+  logic [63:0]                            response_read;
   logic [63:0]                            response_word;
   logic [63:0]                            low_word;
 
@@ -297,8 +298,9 @@ module tce_interleaver #(
   end
 
   // Send the pixel past the last output column as zero
-  assign response_word = {buffer_read_data[response_buffer][63:32] & {32{!response_drop}},
-                          buffer_read_data[response_buffer][31:0]};
+  assign response_read = buffer_read_data[response_buffer];
+  assign response_word = {response_read[63:32] & {32{!response_drop}},
+                          response_read[31:0]};
 
   tce_clock_gate u_low_word_gate (
     .clk       (clk),

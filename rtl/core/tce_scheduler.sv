@@ -146,14 +146,12 @@ module tce_scheduler (
   logic [1:0]           buffer_busy;
 
   // Find the tap classes of each slice's subkernel in each tap group
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int tap_group = 0; tap_group < 4; tap_group++) begin
-        for (int tap_class = 0; tap_class < 4; tap_class++) begin
-          tap_table[slice][tap_group][tap_class] =
-              ({1'b0, 3'(tap_class >> 1) + 3'(2 * (tap_group >> 1))} < ((4'(layer_kernel) - 4'(layer_phase_map[2*slice+1]) + 4'd1) >> 1))
-           && ({1'b0, 3'(tap_class & 1) + 3'(2 * (tap_group & 1))} < ((4'(layer_kernel) - 4'(layer_phase_map[2*slice]) + 4'd1) >> 1));
-        end
+  for (genvar slice = 0; slice < 4; slice++) begin : g_tap_slice
+    for (genvar tap_group = 0; tap_group < 4; tap_group++) begin : g_tap_group
+      for (genvar tap_class = 0; tap_class < 4; tap_class++) begin : g_tap_class
+        assign tap_table[slice][tap_group][tap_class] =
+            ({1'b0, 3'(tap_class >> 1) + 3'(2 * (tap_group >> 1))} < ((4'(layer_kernel) - 4'(layer_phase_map[2*slice+1]) + 4'd1) >> 1))
+         && ({1'b0, 3'(tap_class & 1) + 3'(2 * (tap_group & 1))} < ((4'(layer_kernel) - 4'(layer_phase_map[2*slice]) + 4'd1) >> 1));
       end
     end
   end
@@ -200,10 +198,8 @@ module tce_scheduler (
   assign cmd_pair_weight_addr = layer_groups ? {item_pair[3:0], group} : {item_page, item_pair};
   assign cmd_pair_read        = pair_read;
 
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      cmd_pair_tap_mask[slice] = tap_table[slice][group];
-    end
+  for (genvar slice = 0; slice < 4; slice++) begin : g_tap_mask
+    assign cmd_pair_tap_mask[slice] = tap_table[slice][group];
   end
 
   assign cmd_weight_valid = {4{weight_valid}} & weight_mask;

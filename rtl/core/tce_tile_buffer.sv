@@ -130,7 +130,11 @@ module tce_tile_buffer #(
     if (flag_valid) begin
       pixel_zero_so_far <= flag_zero && (flag_beat == 2'd0 || pixel_zero_so_far);
       if (flag_beat == 2'd3) begin
-        pixel_zero[flag_row][flag_col] <= !pixel_nonzero;
+        if (flag_row) begin
+          pixel_zero[1][flag_col] <= !pixel_nonzero;
+        end else begin
+          pixel_zero[0][flag_col] <= !pixel_nonzero;
+        end
         if (flag_col == 7'd0) begin
           stored_pixels[flag_row] <= {7'd0, pixel_nonzero};
         end else begin
