@@ -117,9 +117,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_fab_flags
 # FIFO words
 set fab_words [get_cells -hier {*u_input_fifo*g_entry*word*}]
 set core_words [get_cells -hier {*u_output_fifo*g_entry*word*}]
-# The stored words keep the functional bound while the chains shift.
-set_max_delay 1886 -ignore_clock_latency -from $fab_words -to [get_clocks core_clk]
-set_max_delay 1886 -ignore_clock_latency -from $core_words -to [get_clocks fab_clk]
-# No register samples a stored word while the chains shift, so no hold check applies.
+# No register samples a stored word through the read multiplexer while the chains shift, so no hold check
+# applies across the domains. The words get no maximum delay in this mode: the functional bound of two
+# core_clk periods had caught their paths into scan_out, whose output budget is on both 10 ns clocks.
 set_false_path -hold -from $fab_words -to [get_clocks core_clk]
 set_false_path -hold -from $core_words -to [get_clocks fab_clk]

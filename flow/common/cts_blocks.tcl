@@ -52,13 +52,17 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -repair_clock_nets
 report_cts
 
-# Hang each macro clock pin on the nearest leaf of its register tree
+# Give each macro clock pin a buffer of its own beside the nearest register leaf
+# Hung straight on a leaf, the two interleaver SRAMs (25 fF a pin) shared one leaf and slowed the clock edge of
+# its registers to 122 ps. Each macro's buffer is fed from the net that feeds the nearest leaf buffer, so the
+# macro is clocked at the depth of that leaf's registers, and the leaf keeps its own load.
+set clock_master [[ord::get_db] findMaster $clock_buffer]
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
+  set best_driver ""
   set best_distance inf
   foreach sink [dict get $direct_sinks [$root getName]] {
     set leaf [$sink getNet]
@@ -67,19 +71,35 @@ foreach entry $macro_clock_pins {
         lassign [[$other getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-          set best $leaf
+          set best_driver [$other getInst]
           set best_distance $distance
         }
       }
     }
   }
-  if {$best eq ""} {
-    set best $root
-    set best_distance 0
+  set feed $root
+  if {$best_driver ne ""} {
+    set feed [[$best_driver findITerm A] getNet]
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+
+  # Place the buffer at the macro's clock pin, one buffer for all pins of a macro
+  set macro [$iterm getInst]
+  set name [string map {. _ / _} [$macro getName]]
+  set buffer [$block findInst clkbuf_macro_$name]
+  if {$buffer ne "NULL"} {
+    $iterm connect [[$buffer findITerm Y] getNet]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $clock_master clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s/%s on its own %s, fed from %s" [$macro getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$feed getName]]
 }
 
 # Time against the built tree

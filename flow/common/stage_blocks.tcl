@@ -10,17 +10,23 @@ proc detailed_placement {args} {
   detailed_placement_near -max_displacement {120 120} {*}$args
 }
 
-# Repair slew once more on the final global route
-# Timing repair and the incremental routes leave a few long scan wires, which run around the slices from the
-# die's edge, over the slew limit. The resizer runs again on the wires as finally routed, with the case
-# analysis lifted as in the clock-tree stage, because scan_mode is one of those wires.
+# Repair slew with a margin, and once more on the final global route
+# The output FIFO's read select (115 loads on one BUFx10) met the slew limit on the global route and missed it
+# by 50 ps on the extracted wires, so the resizer aims below the limit. Timing repair and the incremental
+# routes leave a few long scan wires, which run around the slices from the die's edge, over the limit. The
+# resizer runs again on the wires as finally routed, with the case analysis lifted as in the clock-tree stage,
+# because scan_mode is one of those wires. The stage starts from the tree with its shift-mode hold repair.
 set edits {}
 if {$stage eq "global_route"} {
   set edits {
+    "load_backend_stage cts\n"
+    "load_backend_stage cts_shift\n"
+    "repair_design -verbose\n"
+    "repair_design -slew_margin $route_slew_margin -verbose\n"
     "\n# Antennas\n"
     "
 unset_case_analysis [get_ports $case_ports]
-repair_design -verbose
+repair_design -slew_margin $route_slew_margin -verbose
 read_constraints [dict get $sdc_files $flow_mode]
 global_route -start_incremental
 detailed_placement

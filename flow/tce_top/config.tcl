@@ -22,7 +22,8 @@ set sdc_files {
   func constraints/tce_top_func.sdc
   shift constraints/tce_top_shift.sdc
 }
-set flow_mode func
+# The back end works in the functional mode, and one stage after the tree repairs hold in shift mode.
+set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 
 # Floorplan
 # The common stage sizes a provisional core from these three, and flow/tce_top/floorplan.tcl lays the
@@ -78,6 +79,7 @@ set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 set setup_margin 10
 set hold_margin 10
+set shift_hold_margin 20
 set hold_buffer_percent 30
 
 # Supply layers
@@ -88,6 +90,9 @@ set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Global route
 # Over the slices only M7 is free, so it keeps the stock share of its tracks.
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+
+# Slew aim on routed wires, in percent below the limit
+set route_slew_margin 20
 
 # Detailed route
 set route_threads 8

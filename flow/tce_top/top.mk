@@ -16,7 +16,7 @@ tce_top_rtl := rtl/common/tce_clock_gate.sv rtl/common/tce_reset_sync.sv rtl/com
 tce_top_block_views := $(BUILD)/tce_slice/tce_slice.lef \
   $(foreach corner,slow typical fast,$(BUILD)/tce_slice/tce_slice_$(corner).lib)
 tce_top_block_gds := $(BUILD)/tce_slice/eco.gds
-$(foreach stage,synth floorplan place_global place cts global_route route final,$(BUILD)/tce_top/$(stage).hash): \
+$(foreach stage,synth floorplan place_global place cts cts_shift global_route route final,$(BUILD)/tce_top/$(stage).hash): \
   $(tce_top_block_views)
 
 # Back end with the slices
@@ -26,6 +26,9 @@ tce_top_backend = flow/common/blocks.tcl $(call backend_common,tce_top)
 
 $(BUILD)/tce_top/cts.hash: FORCE
 	$(call stamp,flow/common/cts_blocks.tcl $(tce_top_backend))
+
+$(BUILD)/tce_top/cts_shift.hash: FORCE
+	$(call stamp,flow/common/shift_hold.tcl $(tce_top_backend))
 
 $(BUILD)/tce_top/global_route.hash: FORCE
 	$(call stamp,flow/common/stage_blocks.tcl flow/common/global_route.tcl $(tce_top_backend))
@@ -40,7 +43,10 @@ $(BUILD)/tce_top/final.hash: $(tce_top_block_gds) FORCE
 $(BUILD)/tce_top/cts.odb: $(BUILD)/tce_top/place.odb $(BUILD)/tce_top/cts.hash
 	$(call stage,tce_top,cts,$(OPENROAD) flow/common/cts_blocks.tcl)
 
-$(BUILD)/tce_top/global_route.odb: $(BUILD)/tce_top/cts.odb $(BUILD)/tce_top/global_route.hash
+$(BUILD)/tce_top/cts_shift.odb: $(BUILD)/tce_top/cts.odb $(BUILD)/tce_top/cts_shift.hash
+	$(call stage,tce_top,cts_shift,FLOW_MODE=shift $(OPENROAD) flow/common/shift_hold.tcl)
+
+$(BUILD)/tce_top/global_route.odb: $(BUILD)/tce_top/cts_shift.odb $(BUILD)/tce_top/global_route.hash
 	$(call stage,tce_top,global_route,STAGE=global_route $(OPENROAD) flow/common/stage_blocks.tcl)
 
 $(BUILD)/tce_top/route.odb: $(BUILD)/tce_top/global_route.odb $(BUILD)/tce_top/route.hash
