@@ -167,4 +167,5 @@ test-ci-slice: place_global-$(CI_LEVEL)
 	  $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/$(CI_LEVEL)/place_global.odb,over 47.0%)
 -include flow/common/backend.mk
 -include flow/common/eco.mk
+-include flow/common/signoff.mk
 -include ci.mk
