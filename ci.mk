@@ -16,6 +16,7 @@ ci:
 	@$(STEP) synth-top 30 $(MAKE) --no-print-directory ci-synth-top
 	@$(STEP) early-top 30 $(MAKE) --no-print-directory ci-early-top
 	@$(STEP) pins 5 $(MAKE) --no-print-directory ci-pins
+	@$(STEP) reset-x 5 $(MAKE) --no-print-directory check-reset-x test-check-reset-x
 
 # Reference model self-checks
 ci-model:
@@ -25,7 +26,8 @@ ci-model:
 ci-cases:
 	rm -rf $(BUILD)/ci/cases
 	python3 model/gen_cases.py --out $(BUILD)/ci/cases > /dev/null
-	diff -r -q tests/cases $(BUILD)/ci/cases -x 'tce_*'
+	diff <(cd tests/cases && ls *.hex) <(cd $(BUILD)/ci/cases && ls)
+	for file in $(BUILD)/ci/cases/*; do cmp $$file tests/cases/$$(basename $$file); done
 	@echo "committed cases match the generator"
 
 # Testbench, design rules and mutants at each level
