@@ -42,8 +42,10 @@ if {[file exists $eco_parasitics/SS.spef] && [file exists $eco_parasitics/FF.spe
     read_spef -corner $corner $eco_parasitics/[string toupper $corner].spef
   }
 } else {
-  puts "ECO: no sign-off parasitics in $eco_parasitics, timing from placement estimates"
-  estimate_parasitics -placement
+  puts "ECO: no sign-off parasitics in $eco_parasitics, timing on the routed stage's extraction"
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/route.spef
+  }
 }
 report_corner_slack eco_start
 report_register_clock_slew eco_start
