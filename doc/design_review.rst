@@ -66,8 +66,9 @@ has been run, and results are entered there as the runs are made.
        reset, as it is by scan_mode.
      - four-state check of the control outputs after reset, and gate-level
        simulation from an all-ones start
-     - slice gate-level simulation from all ones passes; four-state check
-       not run yet
+     - slice gate-level simulation from all ones passes; the four-state
+       check passes at the slice (84 signals) and the top (509 signals), and
+       fails as it must with the clock gates left closed during reset
    * - R5
      - With a 5 x 5 kernel, four taps of one pair fall in one bank. Serialized
        in the slice they write in cycles 7 to 10, and the stall reaches the

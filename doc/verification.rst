@@ -208,11 +208,36 @@ ports:
        cycle after a read that the real enable makes, and the read address
        is unchanged (argued)
 
+Four-state reset check
+----------------------
+
+``make check-reset-x`` runs tb/tce_reset_xcheck.sv in Icarus Verilog with
+every register unknown at the start, at the slice and at the top. Both
+resets are asserted for 8 fab_clk cycles with the clocks running, then
+released, each on its own clock. The check fails if any control signal is
+unknown or floating in the 64 cycles after release. It covers the ports
+(s_axis_tready, m_axis_tvalid, m_axis_tlast, sb_done, sb_irq, scan_out), the
+link sequencers, both FIFOs' pointers and flags, the sideband registers,
+the engine's handshakes and block states, the interleaver's buffer select
+and write enables, every clock gate's enable and gated clock, every SRAM's
+enables, and in each slice the bank pipeline's enables, bypass selects and
+word valid bits. Stream data, tlast and scan_in are unknown throughout,
+because no transfer takes place while tvalid is low and no chain shifts
+while scan_en is low. A run also lists the design's scopes and fails if a
+clock gate or SRAM wrapper is not among the checked signals.
+
+``make test-check-reset-x`` runs four bad inputs, each of which must fail:
+the slice's core reset skipped, the top's fab reset skipped, a reset of two
+cycles, and every clock gate held closed during reset (the design before
+its fix for R4), which leaves 37 registers unknown.
+
+Icarus takes the else branch of an ``if`` on an unknown condition and the
+default of a ``case``, so this check can pass where a pessimistic
+simulator would show an unknown. It judges the RTL, with one release order
+and no traffic, and says nothing about the netlist, power-up values or
+metastability.
+
 Not yet run
 -----------
 
-Gate-level simulation, the scan shift simulation through every chain and the
-four-state Icarus check of the control outputs are not run yet. The top's
-RTL does not compile in Icarus 13 at present (tce_decoder, tce_interleaver,
-tce_scheduler and tce_tile_buffer use forms that Icarus rejects), so the
-four-state check needs those forms changed first.
+The scan shift simulation through every chain is not run yet.
