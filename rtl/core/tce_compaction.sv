@@ -127,7 +127,7 @@ module tce_compaction #(
   logic                  emit;
   logic                  pixel_done;
 
-  logic [ITEM_WIDTH-1:0] queue [4];
+  logic [3:0][ITEM_WIDTH-1:0] queue;
   logic [1:0]            queue_head;
   logic [1:0]            queue_tail;
   logic [2:0]            queue_count;

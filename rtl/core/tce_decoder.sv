@@ -64,6 +64,8 @@ module tce_decoder (
     DISCARD
   } state_t;
 
+  // Keep the encoding of the RTL
+  (* fsm_encoding = "none" *)
   state_t       state;
 
   logic         head_valid;

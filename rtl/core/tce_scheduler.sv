@@ -116,7 +116,7 @@ module tce_scheduler (
   logic                 tail_layer_last;
   logic                 tail_final;
 
-  logic [ENTRY_WIDTH-1:0] entry_queue [4];
+  logic [3:0][ENTRY_WIDTH-1:0] entry_queue;
   logic [1:0]           entry_head;
   logic [1:0]           entry_tail;
   logic [2:0]           entry_count;
@@ -133,6 +133,8 @@ module tce_scheduler (
   logic                 entry_layer_end;
   logic                 entry_empty;
 
+  // Keep the encoding of the RTL
+  (* fsm_encoding = "none" *)
   drain_state_t         drain_state;
   logic [6:0]           drain_col;
   logic                 drain_gap;

@@ -20,6 +20,8 @@ module tce_link_control (
   } state_t;
 
   logic   peer_up;
+  // Keep the encoding of the RTL
+  (* fsm_encoding = "none" *)
   state_t state;
   state_t state_next;
   logic   peer_down_seen;
