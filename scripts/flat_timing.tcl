@@ -1,0 +1,134 @@
+# Flat timing across the hierarchy
+# usage: MODE=func|shift VIEW=slow|fast TOP_NETLIST=... SLICE_NETLIST=... TOP_SPEF=... SLICE_SPEF=... \
+#   sta -no_init -exit scripts/flat_timing.tcl
+# One mode and one corner per session, because read_sdc adds to the constraints already loaded.
+
+proc say {text} {
+  puts "flat_timing: $::env(MODE) $::env(VIEW): $text"
+  flush stdout
+}
+
+proc fail {text} {
+  say "FAIL $text"
+  exit 1
+}
+
+proc run {} {
+  foreach name {MODE VIEW TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
+    if {![info exists ::env($name)]} {
+      fail "$name is not set"
+    }
+  }
+  set mode $::env(MODE)
+  set view $::env(VIEW)
+  foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
+    if {![file isfile $::env($name)]} {
+      fail "$::env($name) does not exist"
+    }
+  }
+
+  # Collect the SRAM masters of both levels
+  set ::env(THREADS) 1
+  set ::env(LEVEL) tce_slice
+  set ::env(BUILD_DIR) build/tce_slice
+  source flow/common/settings.tcl
+  set sram_masters $macro_masters
+  set ::env(LEVEL) tce_top
+  set ::env(BUILD_DIR) build/tce_top
+  source flow/common/settings.tcl
+  lappend sram_masters {*}$macro_masters
+  set slice_sram_masters [lrange $sram_masters 0 end-[llength $macro_masters]]
+
+  # Read the cells of this corner and the SRAMs
+  # The SRAMs have a typical view only, so their figures are estimates at every corner. The slice is read
+  # from its netlist, never from its Liberty view.
+  if {![dict exists $corner_libs $view]} {
+    fail "no cell views for corner $view"
+  }
+  foreach lib [dict get $corner_libs $view] {
+    read_liberty $lib
+  }
+  foreach master $sram_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+  say "read [llength [dict get $corner_libs $view]] cell libraries and [llength $sram_masters] SRAM views"
+
+  # Link the two netlists
+  read_verilog $::env(SLICE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design tce_top
+  set slices [get_cells -quiet u_slice*]
+  if {[llength $slices] != 4} {
+    fail "expected four slice copies, found [llength $slices]"
+  }
+  foreach slice $slices {
+    if {[get_property $slice is_hierarchical] != 1} {
+      fail "[get_full_name $slice] is not linked to the slice netlist"
+    }
+  }
+  set leaf_count [llength [get_cells -hierarchical -quiet *]]
+  say "linked tce_top with four slice netlists, $leaf_count instances"
+
+  # Read the constraints of the mode
+  # The top's SDC names top ports and leaf pins alone. The slice's SRAM margin comes from the slice's own
+  # SDC, because those macros lie inside the slice netlist here.
+  set sdc constraints/tce_top_$mode.sdc
+  if {![file isfile $sdc]} {
+    fail "$sdc does not exist"
+  }
+  read_sdc $sdc
+  set slice_srams {}
+  foreach master $slice_sram_masters {
+    lappend slice_srams */$master
+  }
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells $slice_srams]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells $slice_srams]
+  set_propagated_clock [all_clocks]
+
+  # Annotate both levels' extraction
+  read_spef $::env(TOP_SPEF)
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
+  set annotation [sta::with_output_to_variable report_parasitic_annotation]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail "unparsed annotation report: $annotation"
+  }
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "unparsed annotation report: $annotation"
+  }
+  say "parasitics: $unannotated unannotated and $partial partially annotated drivers"
+
+  # Judge setup and hold
+  set failed 0
+  foreach {check flag} {setup -max hold -min} {
+    set text [sta::with_output_to_variable report_worst_slack $flag -digits 1]
+    if {![regexp {worst slack (-?[\d.]+)} $text -> worst]} {
+      fail "no $check path was timed: $text"
+    }
+    set paths [find_timing_paths $flag -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]
+    set violating [llength $paths]
+    say [format "%s worst slack %.1f ps, %d violating endpoints" $check $worst $violating]
+    if {$violating > 0} {
+      set failed 1
+      report_checks $flag -group_path_count 5 -endpoint_path_count 1 -format end
+      report_checks $flag -path_delay [string range $flag 1 end] -fields {slew cap} -digits 1
+    }
+  }
+  check_setup -unconstrained_endpoints -verbose
+  if {$unannotated > 0} {
+    set failed 1
+    say "FAIL $unannotated drivers have no parasitics"
+  }
+  if {$failed} {
+    say "FAIL"
+    exit 1
+  }
+  say "PASS"
+}
+
+if {[catch run message]} {
+  puts "flat_timing: FAIL could not run: $message"
+  exit 1
+}
+exit 0
