@@ -1,4 +1,4 @@
-include = "signoff/tce_slice.limits.toml"
+include = ["signoff/tce_slice.limits.toml", "signoff/tce_slice_ir_sources.toml"]
 design = "designs/tce_slice.json"
 
 [files]
