@@ -36,7 +36,7 @@ proc report_register_clock_slew {label} {
 }
 
 # Time on the sign-off extraction
-# Without a sign-off run beside the build, the figures rest on placement estimates
+# Without a sign-off run beside the build, the routed stage's own extraction serves
 if {[file exists $eco_parasitics/SS.spef] && [file exists $eco_parasitics/FF.spef]} {
   foreach corner {ss ff} {
     read_spef -corner $corner $eco_parasitics/[string toupper $corner].spef

@@ -38,9 +38,13 @@ estimate_parasitics -global_routing
   }
 }
 
-# Merge the blocks' layouts into the GDS
+# Finish from the repaired route, with the blocks' layouts merged into the GDS
 if {$stage eq "finish"} {
-  set edits {"set cell_gds {}" "set cell_gds $block_gds"}
+  set edits {
+    "set cell_gds {}" "set cell_gds $block_gds"
+    "load_backend_stage route\n" "load_backend_stage repair_func\n"
+    "$build_dir/route.spef" "$build_dir/repair_func.spef"
+  }
 }
 
 run_common_stage $stage $edits

@@ -97,6 +97,12 @@ set route_slew_margin 20
 # Detailed route
 set route_threads 8
 
+# Repair on the routed layout
+# Hold margins by mode, in ps, as in the tree and shift stages.
+set route_hold_margin {shift 20 func 10}
+set clock_buffer_strong BUFx16f_ASAP7_75t_$primary_vt
+set route_clock_slew_ss 70
+
 # Finishing
 set fill_cells [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt]
 # The SRAM views have no layout, so their cells stay empty in the GDS.
