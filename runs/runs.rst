@@ -97,3 +97,25 @@ die. A dash means that the stage was not reached.
      - 0
      - 71,198
      - r06_top_gds.rst
+   * - r07
+     - 419408c
+     - tce_top
+     - global route
+     - -73.2 (scan_out ports, bound since widened)
+     - -
+     - +10.0 (FF)
+     - 0
+     - -
+     - 71,198
+     - r07_top_fixes.rst
+   * - r08
+     - 93e7445
+     - both
+     - GDS, sign-off
+     - +2.3 (slice), +8.0 (top)
+     - 0
+     - -3.3 (top, FF); -274.5 (top, shift, SS)
+     - 0
+     - 0
+     - 10,779 (slice), 71,384 (top)
+     - r08_make_signoff.rst
