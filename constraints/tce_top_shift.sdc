@@ -65,23 +65,26 @@ set_input_delay {*}$core_outside -min 0 $slice_scan_inputs
 set_output_delay {*}$core_outside -max 3000 $slice_scan_outputs
 set_output_delay {*}$core_outside -min 0 $slice_scan_outputs
 
-# Top chains on either clock
-# Each of the top's chains stays in one domain, and the tester shifts both clocks
-# in step, so chains 32 to 39 get the budget on both clocks.
-set top_scan_inputs {}
-set top_scan_outputs {}
-for {set chain 32} {$chain < 40} {incr chain} {
-  lappend top_scan_inputs [get_ports "scan_in\[$chain\]"]
-  lappend top_scan_outputs [get_ports "scan_out\[$chain\]"]
+# Top chains on their own clocks
+# Chains 32 to 37 shift on core_clk and chains 38 and 39 on fab_clk, and the tester drives and samples
+# each chain's pins on that chain's clock. A budget on the other clock would add a cross-clock hold
+# check from scan_in to the first flop that needs the whole difference of the two trees in delay cells.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 32} {$chain < 38} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 3000 $top_scan_inputs
-set_input_delay {*}$core_outside -min 0 $top_scan_inputs
-set_input_delay {*}$fab_outside -max 3000 -add_delay $top_scan_inputs
-set_input_delay {*}$fab_outside -min 0 -add_delay $top_scan_inputs
-set_output_delay {*}$core_outside -max 3000 $top_scan_outputs
-set_output_delay {*}$core_outside -min 0 $top_scan_outputs
-set_output_delay {*}$fab_outside -max 3000 -add_delay $top_scan_outputs
-set_output_delay {*}$fab_outside -min 0 -add_delay $top_scan_outputs
+set_input_delay {*}$core_outside -max 3000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 3000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set fab_scan_inputs [get_ports {scan_in[38] scan_in[39]}]
+set fab_scan_outputs [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$fab_outside -max 3000 $fab_scan_inputs
+set_input_delay {*}$fab_outside -min 0 $fab_scan_inputs
+set_output_delay {*}$fab_outside -max 3000 $fab_scan_outputs
+set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
 
 # Resets
 set reset_ports [get_ports {core_rst_n fab_rst_n}]
