@@ -87,6 +87,19 @@ foreach inst [$block getInsts] {
 }
 puts "Repair: [llength $changed] cells added or resized"
 
+# Keep the routed layout as it is when nothing changed
+# A detailed route of the whole top takes half an hour, so it runs only for real edits.
+if {![llength $changed]} {
+  global_route -end_incremental
+  save_stage $stage
+  file copy -force $build_dir/$start_stage.spef $build_dir/$stage.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/$stage.spef
+  }
+  report_backend_stage $stage
+  exit
+}
+
 # Legalize the changed cells alone
 # Every other cell is locked, so the legalizer moves none of them.
 set locked {}

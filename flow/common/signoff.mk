@@ -137,4 +137,4 @@ ir-sources: $(BUILD)/tce_top/place.odb
 
 test-ir-sources:
 	$(call must_fail,ir_sources_no_straps,python3 scripts/ir_sources.py tests/cases/targets_ir_sources_no_straps.def \
-	  $(BUILD)/tce_slice/tce_slice.lef $(BUILD)/checks/ir_sources_no_straps.toml,ir_sources:)
+	  $(BUILD)/tce_slice/tce_slice.lef $(BUILD)/checks/ir_sources_no_straps.toml,has no (VDD|VSS) via)
