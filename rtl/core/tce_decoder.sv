@@ -112,7 +112,8 @@ module tce_decoder (
   logic         rows_idle;
 
   logic [8:0]   beat_count;
-  logic [8:0]   beat_final;
+  // Every packet has an even number of data beats, so the final index is odd and only its upper bits are held.
+  logic [8:1]   beat_final;
   logic         beat_is_final;
   logic         length_error;
 
@@ -255,9 +256,9 @@ module tce_decoder (
       row_stripe_last <= field_row == last_row;
       row_page        <= head_data[8];
       if (field_type == 8'd3) begin
-        beat_final <= {1'b0, field_count, 1'b0} - 9'd1;
+        beat_final <= {1'b0, field_count} - 8'd1;
       end else begin
-        beat_final <= {field_span[6:0], 2'b00} - 9'd1;
+        beat_final <= {field_span[6:0], 1'b0} - 8'd1;
       end
     end
   end
@@ -286,7 +287,7 @@ module tce_decoder (
   assign last_pass = pass_count == last_pass_count;
 
   // Check the length at each data beat
-  assign beat_is_final = beat_count == beat_final;
+  assign beat_is_final = beat_count == {beat_final, 1'b1};
   assign length_error  = head_last != beat_is_final;
 
   assign commit_pages = layer_groups ? 2'b11 : {row_page, !row_page};
