@@ -13,6 +13,16 @@ proc fail {text} {
   exit 1
 }
 
+proc captured {args} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $args} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  return $text
+}
+
 proc run {} {
   foreach name {MODE VIEW TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
     if {![info exists ::env($name)]} {
@@ -76,6 +86,8 @@ proc run {} {
   if {![file isfile $sdc]} {
     fail "$sdc does not exist"
   }
+  # The port budgets count from the registers' mean clock arrival, which the SDC takes from the built tree.
+  set ::clock_tree_built 1
   read_sdc $sdc
   set slice_srams {}
   foreach master $slice_sram_masters {
@@ -90,7 +102,7 @@ proc run {} {
   foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
   }
-  set annotation [sta::with_output_to_variable report_parasitic_annotation]
+  set annotation [captured report_parasitic_annotation]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "unparsed annotation report: $annotation"
   }
@@ -99,26 +111,43 @@ proc run {} {
   }
   say "parasitics: $unannotated unannotated and $partial partially annotated drivers"
 
+  # Leave out drivers of nets without loads, such as the tree's dummy loads
+  set missing 0
+  if {$unannotated > 0} {
+    foreach name [lrange [split [captured report_parasitic_annotation -report_unannotated] "\n"] 1 end] {
+      set name [string trim $name]
+      if {$name eq "" || [string match "Found *" $name]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+        incr missing
+        say "no parasitics on the net of $name"
+      }
+    }
+  }
+  say "drivers with loads but no parasitics: $missing"
+
   # Judge setup and hold
   set failed 0
-  foreach {check flag} {setup -max hold -min} {
-    set text [sta::with_output_to_variable report_worst_slack $flag -digits 1]
-    if {![regexp {worst slack (-?[\d.]+)} $text -> worst]} {
+  foreach {check delay} {setup max hold min} {
+    set text [captured report_worst_slack -$delay -digits 1]
+    if {![regexp {worst slack (?:max |min )?(-?[\d.]+)} $text -> worst]} {
       fail "no $check path was timed: $text"
     }
-    set paths [find_timing_paths $flag -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]
     set violating [llength $paths]
     say [format "%s worst slack %.1f ps, %d violating endpoints" $check $worst $violating]
     if {$violating > 0} {
       set failed 1
-      report_checks $flag -group_path_count 5 -endpoint_path_count 1 -format end
-      report_checks $flag -path_delay [string range $flag 1 end] -fields {slew cap} -digits 1
+      report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format end
+      report_checks -path_delay $delay -fields {slew cap} -digits 1
     }
   }
   check_setup -unconstrained_endpoints -verbose
-  if {$unannotated > 0} {
+  if {$missing > 0} {
     set failed 1
-    say "FAIL $unannotated drivers have no parasitics"
+    say "FAIL $missing drivers with loads have no parasitics"
   }
   if {$failed} {
     say "FAIL"

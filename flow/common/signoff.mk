@@ -79,7 +79,7 @@ check-flat-timing:
 
 # The slice's parasitics taken for the top's, which leaves the slice copies' nets unannotated
 test-check-flat-timing:
-	$(call must_fail,flat_timing_wrong_spef,$(call FLAT_TIMING,func,SS,slow) SLICE_SPEF=$(SIGNOFF_OUT)/tce_top/parasitics/SS.spef,FAIL)
+	$(call must_fail,flat_timing_wrong_spef,$(subst SLICE_SPEF=$(SIGNOFF_OUT)/tce_slice,SLICE_SPEF=$(SIGNOFF_OUT)/tce_top,$(call FLAT_TIMING,func,SS,slow)),FAIL)
 
 # SLVT share of both levels; the bad input swaps every logic cell for its SLVT twin
 .PHONY: check-slvt test-check-slvt
@@ -116,7 +116,7 @@ check-slice-pins:
 
 test-check-slice-pins:
 	$(call must_fail,slice_facing_out,python3 scripts/check_slice_pins.py flow/tce_slice/pins.csv \
-	  $(BUILD)/tce_slice/tce_slice.lef --top-def tests/cases/targets_slice_facing_out.def,FAIL|faces)
+	  $(BUILD)/tce_slice/tce_slice.lef --top-def tests/cases/targets_slice_facing_out.def,FAIL .*away from the spine)
 
 # Static IR drop of both levels summed per rail, from their sign-off reports
 .PHONY: check-ir-sum test-check-ir-sum
