@@ -120,14 +120,17 @@ has been run, and results are entered there as the runs are made.
        crossings of the top's M8 straps, so the two drops add without a gap.
      - signoff ir at both levels, and the project's script that sums them
        per rail
-     - slice drop 0.96% of its 1.0% (slice sign-off); top not run yet
+     - r09: slice 1.103% VDD and 1.068% VSS fed at the top's M6-M7 vias,
+       top 3.52% and 3.30%, summed 4.62% and 4.37%; all over their limits
+       (estimates), open
    * - R10
      - The plan's 51% utilization (cell area over core less macros) reads as
        about 69% in sign-off's utilisation_pct, which counts macros.
      - minor
      - The project's script reports the plan's figure beside sign-off's.
      - floorplan check in CI
-     - floorplan check in CI reports both figures (53.1% and 70.4%, r02)
+     - floorplan check in CI reports both figures (53.1% and 70.4%, r02);
+       at the end of r09 the slice is at 61.4% and 75.6%
    * - R11
      - With the upper and lower slices both in orientation N, a given pin
        lies at different distances from the spine's centre.
@@ -135,7 +138,8 @@ has been run, and results are entered there as the runs are made.
      - u_slice0 N, u_slice1 FN, u_slice2 FS, u_slice3 S.
      - placed timing of the broadcast paths to each slice, in the run
        record
-     - placed broadcast slack per slice in runs/ (r03)
+     - placed broadcast slack per slice in runs/ (r03); copy orientations
+       checked on the final top by check-slice-pins (r09)
    * - S1
      - A slice register write, or a layer configuration, follows rows in the
        stream and reaches the slices before those rows have drained, so
@@ -163,7 +167,9 @@ has been run, and results are entered there as the runs are made.
      - In the top's analysis each slice instance carries its own sign-off
        power figure, and a missing figure fails the run.
      - signoff ir at the top, once the top's layout exists
-     - not run yet (no routed top)
+     - r09: each slice instance takes its own sign-off power (88.1 mW) by
+       sign-off's default for a hardened block; the IR log itself was not
+       read for it
    * - S4
      - After a reset of core_clk alone in mid-packet, the rest of the broken
        packet is decoded as a new packet, with a data beat taken as a header.

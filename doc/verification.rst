@@ -237,7 +237,95 @@ simulator would show an unknown. It judges the RTL, with one release order
 and no traffic, and says nothing about the netlist, power-up values or
 metastability.
 
-Not yet run
+Scan shift simulation
+---------------------
+
+``make check-scan-shift`` builds the top's final netlist with the slice's
+ECO netlist in Verilator, with the cell and SRAM views of the platform, and
+holds scan_mode and scan_en high. It first reads the netlists and checks
+that every flip-flop outside the reset synchronizers is a scan flip-flop on
+one of the 40 chains, in one clock domain. It then flushes every chain with
+zeros, shifts one marker to measure each chain's length and sense (a chain
+with an odd number of inverters delivers the marker inverted), and shifts
+pseudo-random bits through all chains at once, comparing each scan_out
+stream with its scan_in stream delayed by the chain's length. The chain
+lengths must add up to the number of scan flip-flops in the netlists.
+
+``make test-check-scan-shift`` opens the scan input of one fab_clk
+flip-flop of the top (tests/cases/scan_open_si.sed) and must see chain 38
+or 39 fail.
+
+The simulation has no timing, so it shows the connection of every chain,
+not that the chains shift at 100 MHz. Shift timing is judged by sign-off in
+the shift mode.
+
+Flat timing
 -----------
 
-The scan shift simulation through every chain is not run yet.
+Sign-off times each level on its own, with the slice as a timing view at
+the top. ``make check-flat-timing`` times the whole design in OpenSTA: the
+top's final netlist with the slice's ECO netlist linked into all four
+copies, each level annotated with its own sign-off extraction (the slice's
+SPEF read once per copy under its instance path), and the top's SDC of the
+mode with the slice's SRAM derates. Each mode (func, shift) and corner (SS,
+FF) runs in a session of its own. A run fails on a negative setup or hold
+slack, on a driver without parasitics, and on any input that it cannot
+read. Paths through the SRAMs rest on their typical-only views, so they
+are estimates.
+
+``make test-check-flat-timing`` reads the top's extraction in place of the
+slice's, which leaves the slices' nets unannotated, and must fail.
+
+Layout targets
+--------------
+
+These scripts read the final databases of both levels (the slice's ECO
+layout and the top's final layout). Each has a bad input that must make
+it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Command
+     - Limit
+     - Bad input
+   * - SLVT share
+     - ``make check-slvt``
+     - at most 32% of the logic cells at each level and over the design,
+       with the four slice copies counted
+     - every logic cell swapped for its SLVT twin
+   * - utilization
+     - ``make check-utilization``
+     - plan figure (standard cells over core less macros) of the slice at
+       most 51% x 1.08 = 55.1% at the end, printed beside sign-off's
+       utilisation_pct
+     - a file that is not a database
+   * - channel width
+     - ``make check-channels``
+     - at most 10 um between the upper and lower slice of each column
+     - u_slice2 moved down to the die edge
+   * - slice pins
+     - ``make check-slice-pins``
+     - every interface pin on the slice's east edge, and each copy turned
+       to face the spine (u_slice0 N, u_slice1 FN, u_slice2 FS, u_slice3 S)
+     - a top DEF with one copy facing away from the spine
+   * - summed IR drop
+     - ``make check-ir-sum``
+     - slice drop plus top drop at most 3% per rail, from both levels'
+       sign-off reports
+     - a top report without VSS, and one over the limit
+
+The slice's IR analysis is fed at the top's M6-M7 vias on the slice's M6
+supply pins. ``make ir-sources`` writes these points from the placed top
+into the slice's sign-off configuration, and ``make test-ir-sources`` must
+fail on a top DEF without straps over the slices. The top's M8 straps run
+parallel to the slice's M6 pins, so the top reaches the pins through M7,
+and these vias are the points where the two grids meet.
+
+Results of these checks in run r09 are in the run record. Note that in
+shift mode flat timing passed a scan-input hold path that sign-off fails
+at the top, so its shift results are not complete.
+
+The top's stream pin order is checked by ``make check-pins-tce_top`` in CI
+(see *Integration*, "Pins and outline").

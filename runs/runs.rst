@@ -6,6 +6,10 @@ mode, with 5% OCV, 10% on the typical-only macros and the locked
 uncertainty; until a clock tree exists the clocks are ideal. Area is the
 die. A dash means that the stage was not reached.
 
+RTL freeze is at commit 0ed0ccb. After it, an RTL change needs a reason
+from a report, a review or a failing test, written in its commit and in
+the record of the run that shows it.
+
 .. list-table::
    :header-rows: 1
 
@@ -119,3 +123,14 @@ die. A dash means that the stage was not reached.
      - 0
      - 10,779 (slice), 71,384 (top)
      - r08_make_signoff.rst
+   * - r09
+     - b6f393f, fc44778
+     - both
+     - GDS, sign-off, project checks
+     - +2.3 (slice), +3.7 (top)
+     - 0
+     - +6.6 (slice, FF); -5.1 (top, FF)
+     - 0
+     - 0
+     - 10,779 (slice), 71,384 (top)
+     - r09_make_signoff.rst

@@ -13,16 +13,16 @@ tce_slice,synth_cells,21668
 tce_slice,timed_endpoints,15668
 tce_slice,wire_length_um,192031
 tce_top,bench_pixel_pass_cycles,16.37
-tce_top,cell_area_um2,4342.49
+tce_top,cell_area_um2,4328.15
 tce_top,core_area_um2,70195.7
 tce_top,die_area_um2,71383.7
-tce_top,excepted_endpoints,1419
+tce_top,excepted_endpoints,1416
 tce_top,exceptions,34
-tce_top,hold_slack_ns,-0.27453
+tce_top,hold_slack_ns,-0.005093
 tce_top,max_delays_ns,2.829
 tce_top,period_ns,0.943
-tce_top,power_mw,401.318
-tce_top,setup_slack_ns,0.007962
-tce_top,synth_cells,20621
-tce_top,timed_endpoints,27064
-tce_top,wire_length_um,295773
+tce_top,power_mw,401.236
+tce_top,setup_slack_ns,0.003735
+tce_top,synth_cells,20730
+tce_top,timed_endpoints,27004
+tce_top,wire_length_um,293212

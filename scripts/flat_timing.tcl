@@ -30,7 +30,7 @@ proc run {} {
     }
   }
   set mode $::env(MODE)
-  set view $::env(VIEW)
+  set corner_view $::env(VIEW)
   foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
     if {![file isfile $::env($name)]} {
       fail "$::env($name) does not exist"
@@ -52,16 +52,17 @@ proc run {} {
   # Read the cells of this corner and the SRAMs
   # The SRAMs have a typical view only, so their figures are estimates at every corner. The slice is read
   # from its netlist, never from its Liberty view.
-  if {![dict exists $corner_libs $view]} {
-    fail "no cell views for corner $view"
+  # The flow settings loop over the corners with a variable of their own, so this one has another name.
+  if {![dict exists $corner_libs $corner_view]} {
+    fail "no cell views for corner $corner_view"
   }
-  foreach lib [dict get $corner_libs $view] {
+  foreach lib [dict get $corner_libs $corner_view] {
     read_liberty $lib
   }
   foreach master $sram_masters {
     read_liberty $lib_dir/$master.lib
   }
-  say "read [llength [dict get $corner_libs $view]] cell libraries and [llength $sram_masters] SRAM views"
+  say "read [llength [dict get $corner_libs $corner_view]] cell libraries and [llength $sram_masters] SRAM views"
 
   # Link the two netlists
   read_verilog $::env(SLICE_NETLIST)

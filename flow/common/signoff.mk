@@ -125,9 +125,9 @@ check-ir-sum:
 
 test-check-ir-sum:
 	$(call must_fail,ir_top_no_vss,python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/tce_slice \
-	  tests/cases/targets_ir_top_no_vss.json,FAIL)
+	  tests/cases/targets_ir_top_no_vss.json,check_ir_sum: FAIL)
 	$(call must_fail,ir_top_over,python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/tce_slice \
-	  tests/cases/targets_ir_top_over.json,FAIL)
+	  tests/cases/targets_ir_top_over.json,check_ir_sum: FAIL)
 
 # Slice IR feed points where the top's grid lands on the slice's supply pins
 # The slice's sign-off reads the committed file. Rewrite it after a change to the top's grid.
