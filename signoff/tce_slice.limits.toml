@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
 fakeram7_64x256 = 3.0
+
+# Outline at RTL freeze: the slice starts at 51% utilization of its core less macros
+[[goal]]
+figure = "die_area_um2"
+max = 10780

@@ -71,3 +71,8 @@ fakeram_256x64 = 2.5
 [[goal]]
 figure = "bench_pixel_pass_cycles"
 max = 16.8
+
+# Outline at RTL freeze: four slices around the spine, channels at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 71384
