@@ -13,32 +13,7 @@ read_constraints [dict get $sdc_files $flow_mode]
 detailed_placement
 
 # Take the SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, which clocks them well ahead of their registers. They are
-# hung on the register tree's leaves instead once it is built.
-set macro_clock_pins {}
-foreach pin [macro_clock_pins] {
-  lassign [split [get_full_name $pin] /] inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lappend macro_clock_pins [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-puts "Clock tree: [llength $macro_clock_pins] macro clock pins taken off the tree"
-
-# Note the registers that the clock ports drive directly
-set direct_sinks {}
-foreach entry $macro_clock_pins {
-  set net [lindex $entry 1]
-  if {[dict exists $direct_sinks [$net getName]]} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  dict set direct_sinks [$net getName] $sinks
-}
+lassign [take_macro_clocks_off_tree] macro_clock_pins direct_sinks
 
 # Build the tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -46,44 +21,20 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -repair_clock_nets
 report_cts
 
-# Hang each macro clock pin on the nearest leaf of its register tree
-foreach entry $macro_clock_pins {
-  lassign $entry iterm root
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance inf
-  foreach sink [dict get $direct_sinks [$root getName]] {
-    set leaf [$sink getNet]
-    foreach other [$leaf getITerms] {
-      if {[$other isOutputSignal]} {
-        lassign [[$other getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    set best $root
-    set best_distance 0
-  }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-
 # Time against the built tree
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again now.
 set ::clock_tree_built 1
 read_constraints [dict get $sdc_files $flow_mode]
 set_propagated_clock [all_clocks]
 
+# Clock the SRAMs ahead of their registers
+clock_macros_ahead $macro_clock_pins $direct_sinks
+
 # Legalize the tree
+pull_clock_leaves
 detailed_placement
+estimate_parasitics -placement
+strengthen_slow_clock_leaves $cts_clock_slew_ss
 estimate_parasitics -placement
 report_corner_slack tree
 
