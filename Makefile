@@ -41,7 +41,7 @@ clean-%:
 # A level's hardened blocks enter by the content of their views.
 level_settings = flow/common/settings.tcl $(sort $(wildcard flow/$(1)/*)) $(sort $(wildcard constraints/$(1)_*.sdc)) \
   $($(1)_block_views)
-openroad_common = flow/common/openroad.tcl $(call level_settings,$(1))
+openroad_common = flow/common/openroad.tcl flow/common/test_mode.tcl $(call level_settings,$(1))
 
 define stamp
 @mkdir -p $(@D)
@@ -169,3 +169,4 @@ test-ci-slice: place_global-$(CI_LEVEL)
 -include flow/common/eco.mk
 -include flow/common/signoff.mk
 -include ci.mk
+-include flow/common/final.mk

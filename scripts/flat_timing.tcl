@@ -46,6 +46,7 @@ proc run {} {
   set ::env(LEVEL) tce_top
   set ::env(BUILD_DIR) build/tce_top
   source flow/common/settings.tcl
+  source flow/common/test_mode.tcl
   lappend sram_masters {*}$macro_masters
   set slice_sram_masters [lrange $sram_masters 0 end-[llength $macro_masters]]
 
@@ -90,6 +91,9 @@ proc run {} {
   # The port budgets count from the registers' mean clock arrival, which the SDC takes from the built tree.
   set ::clock_tree_built 1
   read_sdc $sdc
+  if {$mode eq "shift"} {
+    release_clock_gate_overrides $clock_gate_overrides
+  }
   set slice_srams {}
   foreach master $slice_sram_masters {
     lappend slice_srams */$master
@@ -145,7 +149,16 @@ proc run {} {
       report_checks -path_delay $delay -fields {slew cap} -digits 1
     }
   }
-  check_setup -unconstrained_endpoints -verbose
+  # Count the endpoints that nothing times
+  set text [captured check_setup -unconstrained_endpoints -verbose]
+  set untimed 0
+  regexp {There are (\d+) unconstrained endpoints} $text -> untimed
+  say "unconstrained endpoints: $untimed"
+  if {$untimed > 0} {
+    set failed 1
+    puts [join [lrange [split $text "\n"] 0 20] "\n"]
+    say "FAIL $untimed endpoints are not timed"
+  }
   if {$missing > 0} {
     set failed 1
     say "FAIL $missing drivers with loads have no parasitics"

@@ -1,5 +1,6 @@
 # OpenROAD session setup
 source flow/common/settings.tcl
+source flow/common/test_mode.tcl
 set_thread_count $threads
 
 # Silence the kit's output-pin timing groups, which OpenSTA ignores
@@ -30,6 +31,9 @@ proc read_constraints {sdc} {
   set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
   if {[llength $warnings]} {
     error "$sdc: [llength $warnings] warnings\n[join $warnings \n]"
+  }
+  if {[dict exists $::sdc_files shift] && $sdc eq [dict get $::sdc_files shift]} {
+    release_clock_gate_overrides $::clock_gate_overrides
   }
 }
 
