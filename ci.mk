@@ -18,17 +18,21 @@ ci:
 	@$(STEP) pins 5 $(MAKE) --no-print-directory ci-pins
 	@$(STEP) reset-x 5 $(MAKE) --no-print-directory check-reset-x test-check-reset-x
 
-# Reference model self-checks
-ci-model:
+# Reference model self-checks of both revisions
+ci-model: final-sources
 	python3 model/test_model.py
+	cd $(FINAL_SRC) && python3 model/test_model.py
 
-# The committed cases equal what the generator writes
-ci-cases:
-	rm -rf $(BUILD)/ci/cases
+# The committed cases equal what the generators write
+# The base's generator writes the base cases, and the final revision's writes those and its own.
+ci-cases: final-sources
+	rm -rf $(BUILD)/ci/cases $(BUILD)/ci/final_cases
 	python3 model/gen_cases.py --out $(BUILD)/ci/cases > /dev/null
-	diff <(cd tests/cases && ls *.hex) <(cd $(BUILD)/ci/cases && ls)
+	python3 $(FINAL_SRC)/model/gen_cases.py --out $(BUILD)/ci/final_cases > /dev/null
+	diff <(cd tests/cases && ls *.hex) <(cd $(BUILD)/ci/final_cases && ls)
 	for file in $(BUILD)/ci/cases/*; do cmp $$file tests/cases/$$(basename $$file); done
-	@echo "committed cases match the generator"
+	for file in $(BUILD)/ci/final_cases/*; do cmp $$file tests/cases/$$(basename $$file); done
+	@echo "committed cases match both generators"
 
 # Testbench, design rules and mutants at each level
 ci-function-slice:

@@ -138,9 +138,52 @@ saturate8 clamps to [-128, 127]. The final revision sends out::
 
     y = relu(saturate8(round_half_even((acc + bias[o]) / 2**shift)))
 
-where the bias add wraps in INT32, round_half_even rounds a quotient that lies
-exactly half-way to the even integer, and relu clamps negative results to
-zero when the layer enables it.
+where bias[o] is the BIASo register of the slice that computes the pixel and
+relu is applied when its RELU register is set. The steps are taken in this
+order, each on the result of the one before:
+
+1. The bias is added to the sum. The add wraps in INT32, like the sums.
+2. The biased sum is divided by 2**shift and rounded to the nearest integer.
+   A quotient that lies exactly half-way between two integers goes to the
+   even one, for positive and negative sums alike. With shift 0 the sum is
+   taken as it is.
+3. The rounded value is saturated to [-128, 127].
+4. When RELU is set, a negative result becomes 0, so the result lies in
+   [0, 127].
+
+The table shows both revisions on biased sums (the base revision has no
+bias, so there the first column is the sum itself).
+
+=============  =====  ==============  =============  ==============  ==============
+Biased sum     Shift  Quotient        Base           Final           Final, RELU
+=============  =====  ==============  =============  ==============  ==============
+5              0      5               5              5               5
+-5             0      -5              -5             -5              0
+1              1      0.5             0              0               0
+-1             1      -0.5            -1             0               0
+3              1      1.5             1              2               2
+-3             1      -1.5            -2             -2              0
+5              1      2.5             2              2               2
+-5             1      -2.5            -3             -2              0
+7              1      3.5             3              4               4
+-7             1      -3.5            -4             -4              0
+6              2      1.5             1              2               2
+-6             2      -1.5            -2             -2              0
+10             2      2.5             2              2               2
+-10            2      -2.5            -3             -2              0
+7              2      1.75            1              2               2
+-7             2      -1.75           -2             -2              0
+20             3      2.5             2              2               2
+-20            3      -2.5            -3             -2              0
+255            1      127.5           127            127             127
+-257           1      -128.5          -128           -128            0
+2**30          31     0.5             0              0               0
+-2**30         31     -0.5            -1             0               0
+2**31 - 1      31     just below 1    0              1               1
+-2**31         31     -1              -1             -1              0
+=============  =====  ==============  =============  ==============  ==============
+
+In the row of 255 the rounding gives 128, which saturates to 127.
 
 Stride phases
 ~~~~~~~~~~~~~
@@ -217,8 +260,9 @@ One beat, the header alone.
      - a permutation of the four phases
 
 The configuration also writes the output shift into every slice (slice
-register 0). A new configuration ends the previous layer's settings, so it is
-held until everything sent before it has left the output interleaver (see
+register 0). In the final revision it leaves BIAS0 to BIAS3 and RELU as they
+are. A new configuration ends the previous layer's settings, so it is held
+until everything sent before it has left the output interleaver (see
 Ordering).
 
 Slice register write (type 2)
@@ -244,6 +288,10 @@ One beat, the header alone.
    * - [63:32]
      - data
      - any
+
+Every slice whose mask bit is set writes the data into the register at the
+address (see "Slice registers"). The write is held behind earlier rows as
+Ordering gives.
 
 Weights (type 3)
 ~~~~~~~~~~~~~~~~
@@ -407,8 +455,10 @@ Where two requests meet on one resource, the outcome is as follows.
      - Outcome
    * - slice register write after rows
      - held until every phase row that earlier rows have completed has been
-       drained from the slices; written between passes, it therefore applies
-       to the whole next pass
+       drained from the slices, for OUTPUT_SHIFT, BIAS0 to BIAS3 and RELU
+       alike. Written between passes, it applies to the whole next pass.
+       Written after input row i of a stripe, it applies from phase row
+       i + 1 on
    * - layer configuration after rows
      - held until every earlier row has also left the output interleaver
    * - weight word to a page that an earlier row still reads
@@ -572,12 +622,13 @@ Slice registers
      - Reset
    * - 0
      - OUTPUT_SHIFT
-     - [4:0], arithmetic right shift of the drained sum
+     - [4:0], right shift of the drained sum, also written by every layer
+       configuration
      - both
      - 0
    * - 4 to 7
      - BIAS0 to BIAS3
-     - [31:0], INT32 bias of output channel 0 to 3
+     - [31:0], INT32 bias of output channel 0 to 3, two's complement
      - final
      - 0
    * - 8
@@ -585,6 +636,19 @@ Slice registers
      - [0], clamp negative results to zero
      - final
      - 0
+
+A register is written by a slice register write (type 2) in every slice
+that the write's mask selects, and data bits above the register's field are
+ignored. Each slice applies its own registers to the results of its own
+phase. All four slices compute the same four output channels, so you
+normally write BIAS0 to BIAS3 and RELU with mask 0xF. Give a slice a value
+of its own only when its phase needs it.
+
+Both resets clear every register to 0. A layer configuration writes
+OUTPUT_SHIFT in all four slices and leaves BIAS0 to BIAS3 and RELU as they
+are, so a layer keeps the previous layer's bias and clamp until you write
+them. Write RELU after each layer configuration, and the bias before each
+pass, because each pass has its own output channels.
 
 Writes to other addresses are ignored. The base revision ignores writes to
 addresses 4 to 8.

@@ -123,12 +123,15 @@ one-cycle packet_error pulse to the sideband unit. A layer configuration
 also writes the output shift into slice register 0 of every slice.
 
 The decoder holds a request whose resource is still in use by earlier work.
-A slice register write waits until every earlier row has drained from the
-slices, so that a new shift (or, in the final revision, a new bias) never
-applies to rows sent before it. A layer configuration waits until all
-earlier output has left the interleaver. A weight word waits while an
-earlier row still reads the page it writes. These rules are the ones of
-*Interface*, "Ordering".
+A slice register write waits until every phase row that earlier rows have
+completed has drained from the slices, so that a new shift (or, in the final
+revision, a new bias or RELU setting) never applies to rows sent before it.
+A phase row counts as drained only when the result of its last drain
+command has left the slice, because the drain reads its registers up to
+cycle 9. A layer configuration waits until all earlier output has left the
+interleaver. A weight word waits while an earlier row still reads the page
+it writes. Packets are decoded in order, so everything behind a held request
+waits with it. These rules are the ones of *Interface*, "Ordering".
 
 Tile buffer
 ~~~~~~~~~~~
@@ -242,8 +245,10 @@ Cycle  Issue                                        Drain
 7      accumulate and bank write                    select read data, bypass or zero
 8                                                   register (bias add in the final
                                                     revision)
-9                                                   shift and saturate into the
-                                                    output register
+9                                                   shift (with rounding and ReLU
+                                                    in the final revision) and
+                                                    saturate into the output
+                                                    register
 10                                                  result on result_data
 =====  ===========================================  ===============================
 
@@ -309,6 +314,27 @@ free, and it selects its word in cycle 7 as an accumulate does. Cycle 8 is a
 register in the base revision. Cycle 9 shifts the sum right arithmetically
 by OUTPUT_SHIFT and saturates it to INT8, and the result is on the pins in
 cycle 10. The top adds its own input register before the interleaver.
+
+In the final revision cycle 8 adds BIASo to the sum of output channel o,
+wrapping in INT32, and registers the biased sums. Cycle 9 rounds, shifts,
+saturates and clamps each of them. With v the biased sum and s the shift,
+the rounded quotient is::
+
+    r = v                                    when s = 0
+    r = (v + 2**(s - 1) - 1 + v[s]) >>> s    when s is 1 to 31
+
+where v[s] is bit s of v, the lowest bit of the quotient rounded down. The
+added term carries into bit s exactly when the remainder is above one half,
+or is one half and the quotient rounded down is odd. Written this way the
+add needs 33 bits, because v = 2**31 - 1 with s = 31 gives r = 1. The drain
+does not build that adder. Its shifter takes v with one zero bit below it,
+which gives the quotient rounded down and the bit just below it (the round
+bit), the bits below those are ORed into a sticky bit with the mask that the
+saturation already uses, and an 8-bit increment adds one when the round bit
+is set and either the sticky bit or the lowest quotient bit is set. A SAT
+proof in Yosys showed the two forms equal for every 32-bit sum and every
+shift. r is then saturated to INT8, and a negative result becomes zero when
+RELU is set.
 
 Memories
 --------
@@ -571,13 +597,40 @@ Final revision
 The final revision adds a per-channel bias, round-half-to-even on the
 output shift and a per-layer ReLU clamp to each slice's drain. Cycle 8 adds
 BIAS0 to BIAS3 to the sum, and cycle 9 shifts, rounds, saturates and clamps,
-so the result still appears in cycle 10. The registers are written by slice
-register writes (see *Interface*, "Slice registers"), so no port changes.
-The bias belongs to the pass's output channels, so the host writes it before
-every pass, and the write waits until the previous pass has drained (see
-Configuration decoder). The next pass's first row is decoded only after the
-write, so on the workload each later pass waits for the drain of the last
-phase rows (about 150 cycles) and the fill of one row (about 171 cycles)::
+so the result still appears in cycle 10 (see Drain). Everything else is the
+base revision's, and a stream that writes no bias and no RELU differs from
+the base revision only in the rounding of the shift. The arithmetic, with a
+table of rounding examples, is given in *Interface*, "Arithmetic".
+
+Each slice holds BIAS0 to BIAS3, the INT32 biases of its four output
+channels, at slice register addresses 4 to 7, and RELU at address 8. They
+are written by slice register writes (type 2) like OUTPUT_SHIFT, in every
+slice that the write's mask selects, so no port changes. The slices compute
+the same output channels, so the host normally writes them with all four
+mask bits set. Both resets clear them to zero. A layer configuration writes
+OUTPUT_SHIFT but leaves BIAS0 to BIAS3 and RELU as they are, so that it
+stays one register write, as in the base revision. The host therefore writes
+RELU after each layer configuration (see *Integration*, "Programming
+sequence"). The drain applies the steps in this order:
+
+1. bias add, wrapping in INT32;
+2. shift with round-half-to-even;
+3. saturation to INT8;
+4. ReLU, when RELU is set.
+
+A large bias can therefore saturate a result, and ReLU sees the saturated
+value.
+
+A write of BIAS0 to BIAS3 or RELU is held like a write of OUTPUT_SHIFT until
+every phase row that earlier rows have completed has drained (see
+Configuration decoder). Written between passes, it applies to the whole next
+pass. Written after input row i of a stripe, it applies from phase row i + 1
+on, because those rows are still in the banks. The bias belongs to the
+pass's output channels, so the host writes it before every pass, and the
+write waits until the previous pass has drained. The next pass's first row
+is decoded only after the write, so on the workload each later pass waits
+for the drain of the last phase rows (about 150 cycles) and the fill of one
+row (about 171 cycles)::
 
     1,640 + 3 passes x 321 = 2,603 cycles, 4.0%, about 16.6 per pixel
 

@@ -19,6 +19,15 @@ positions and 56 packet-error streams. It fails on a model that rounds half
 up, one that keeps the stripe overlap, and one with a wrong four-group weight
 address.
 
+The model takes the revision as an argument (``Engine(final=True)``). For
+the final revision the self-checks also run the rounding table of
+*Interface*, "Arithmetic", through the engine with RELU clear and set, and
+check bias and RELU per slice, that a layer configuration keeps them, that
+either reset clears them, that RELU takes bit 0 alone, and that a write
+after input row i of a stripe applies from phase row i + 1 on. They fail on
+a model that rounds half up, one whose configuration clears RELU, one whose
+bias add does not wrap, and one that takes any nonzero RELU word as set.
+
 Case files
 ----------
 
@@ -51,8 +60,20 @@ NAME.info.hex holds, one word a line: the stream beats, the output beats,
 the sb_done pulses and the packet-error events expected, and the pixels
 times passes of the layer whose throughput is measured.
 
+The final revision rounds where the base revision rounds down, so every base
+case also has NAME.final.expect.hex, the final revision's output for the
+same stream, counts and resets. The cases kernels_final and those whose
+names begin with final\_ are written for the final revision alone and have
+no such file.
+
 Runs
 ----
+
+A run is chosen with +test=NAME. The bench tests the base revision unless
+you add +revision=final, which makes a base case expect its
+NAME.final.expect.hex and allows the final revision's own cases. On the base
+revision the bench refuses a final revision case at once. The run list in
+design.json is the base revision's twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +115,36 @@ Runs
        two stripes each, a shift write between passes
    * - irq
      - done and error pending together, acknowledges in the event's cycle
+
+The final revision adds these runs, each with +revision=final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - kernels_final
+     - kernels of 2 to 6 with small operands at shifts 1 to 3, biases of
+       both signs, an INT32 wrap in one slice's channel, RELU set per slice
+       and with an even data word
+   * - final_bias
+     - two passes of a 4x4 layer, bias written behind each pass's weights:
+       biases of 100 x 2**shift each way, which saturate about a third of
+       channels 0 and 1, a bias of -2**30 that saturates a whole channel,
+       0x7FFFFFFF that wraps INT32, and a bias of one slice alone
+   * - final_round
+     - four layers of small operands at shifts 1 to 4 with ties of both
+       signs, then five layers of zero weights whose results are the
+       rounded biases themselves: ties, their neighbours and ties that
+       saturate, at shifts 0, 1, 2, 3 and 31
+   * - final_relu
+     - four layers: RELU set, kept through the next configuration, cleared,
+       then set in slices 1 and 2 alone (data 3) and cleared in the others
+       (data 0xFFFFFFFE)
+   * - final_passes
+     - three passes in two stripes under the back-pressure of the
+       backpressure run, bias and RELU written behind each pass's weights,
+       and a bias write after input row 2 of the last pass's first stripe
 
 The slice RTL holds immediate assertions that every issue writes its banks
 in cycle 7 after its port cycle, and that no bank takes two taps in one
