@@ -170,3 +170,4 @@ test-ci-slice: place_global-$(CI_LEVEL)
 -include flow/common/signoff.mk
 -include ci.mk
 -include flow/common/final.mk
+-include flow/common/handoff.mk

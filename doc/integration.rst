@@ -5,33 +5,206 @@ Cremona-TCE is delivered as the hardened block tce_top, which contains four
 placed instances of the hardened slice tce_slice. You place tce_top as one
 block abutting the fabric router, feed it two clocks, two resets and the
 supply at the bumps, and drive it through the streams and the sideband that
-*Interface* specifies. Figures that depend on a run are given in runs/, and
-the places below that say so are filled from there.
+*Interface* specifies. A figure that comes from a run names it, and the
+run records are kept in runs/.
 
-Deliverables
-------------
+Hand-off
+--------
 
 Both revisions, base and final, are delivered with the same outline, pins
-and port budgets. The Makefile builds every view from a clean checkout.
+and port budgets. The final revision changes only the inside of the slices,
+so its top keeps the base's netlist, placement and routing, and only the
+top's GDS is streamed again with the final slices merged in.
 
-==================  ==============  ==============  =============================
-View                tce_slice       tce_top         Notes
-==================  ==============  ==============  =============================
-GDS                 yes             yes             the top's GDS holds the slices
-LEF abstract        yes             yes             outline, pins and blockages
-Liberty             SS and FF       SS and FF       one file per corner
-Netlist             yes             yes             the routed netlist
-SPEF                max and min RC  max and min RC  extracted from the routed
-                                                    layout
-SDC                 func and shift  func and shift  one file per mode
-Pin file            yes             yes             flow/tce_top/pins.csv for
-                                                    the top
-==================  ==============  ==============  =============================
+You write the hand-off with ``make handoff`` after both levels of both
+revisions have been signed off. It copies each view into
+build/handoff/<revision>/<level>/, writes the top's abstract and Liberty
+views, and lists every file with its SHA-256 in
+build/handoff/<revision>/manifest.txt, which ``sha256sum -c manifest.txt``
+verifies in that folder. If an input is missing, the revision stops with a
+list of every missing file, and no view is left out. ``make
+check-revision-identity`` then compares the two revisions' abstracts (size,
+and each pin's name, direction, layer and shapes) and pin files at both
+levels, and fails on any difference.
 
-The SRAM macros are the ASAP7 platform's fakeram and fakeregfile cells, and
-their views come with the platform. Their Liberty has a single typical
-corner, so timing that rests on it is an estimate. The closure note of each
-revision in runs/ gives WNS, hold and utilization (to be filled from runs/).
+Base revision
+~~~~~~~~~~~~~
+
+The slice's files come from its layout after the ECO, and the top's from its
+finished layout. The SPEF files of both levels are those of their sign-off
+runs.
+
+.. list-table:: Base revision, tce_slice
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - tce_slice.gds
+     - layout after the ECO, with empty cells for the SRAMs
+     -
+   * - tce_slice.lef
+     - abstract with the outline, the pins, and every used layer blocked
+       over the core
+     -
+   * - tce_slice_slow.lib, tce_slice_typical.lib, tce_slice_fast.lib
+     - timing view, one corner each
+     - SS, TT, FF
+   * - tce_slice.v
+     - routed netlist after the ECO
+     -
+   * - tce_slice_SS.spef, tce_slice_TT.spef, tce_slice_FF.spef
+     - parasitics of the sign-off extraction
+     - SS, TT, FF
+   * - tce_slice_func.sdc, tce_slice_shift.sdc
+     - constraints
+     - func, shift
+   * - tce_slice_pins.csv
+     - pin order and edges
+     -
+
+.. list-table:: Base revision, tce_top
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - tce_top.gds
+     - finished layout with the four slices' layouts merged in, and empty
+       cells for the SRAMs
+     -
+   * - tce_top.lef
+     - abstract with the outline, the pins, and every used layer (M8 and M9
+       included) blocked over the core
+     -
+   * - tce_top_slow.lib, tce_top_typical.lib, tce_top_fast.lib
+     - timing view, one corner each, with the slices timed by their own
+       views of the same corner
+     - SS, TT, FF
+   * - tce_top.v
+     - routed netlist, which instantiates tce_slice four times
+     -
+   * - tce_top_SS.spef, tce_top_TT.spef, tce_top_FF.spef
+     - parasitics of the sign-off extraction, the top's own wires only
+     - SS, TT, FF
+   * - tce_top_func.sdc, tce_top_shift.sdc
+     - constraints
+     - func, shift
+   * - tce_top_pins.csv
+     - pin order and edges, in the fabric router's order
+     -
+
+Final revision
+~~~~~~~~~~~~~~
+
+The final slice is built into the base's core with the base's pins, and its
+files come from its own layout after the ECO and its own sign-off run. The
+final top has the base's netlist and database, and its own GDS and sign-off
+run.
+
+.. list-table:: Final revision, tce_slice
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - tce_slice.gds
+     - layout after the ECO, with empty cells for the SRAMs
+     -
+   * - tce_slice.lef
+     - abstract, identical to the base's
+     -
+   * - tce_slice_slow.lib, tce_slice_typical.lib, tce_slice_fast.lib
+     - timing view, one corner each
+     - SS, TT, FF
+   * - tce_slice.v
+     - routed netlist after the ECO, with bias, rounding and ReLU in the
+       drain
+     -
+   * - tce_slice_SS.spef, tce_slice_TT.spef, tce_slice_FF.spef
+     - parasitics of the final slice's sign-off extraction
+     - SS, TT, FF
+   * - tce_slice_func.sdc, tce_slice_shift.sdc
+     - constraints, the base's files
+     - func, shift
+   * - tce_slice_pins.csv
+     - pin order and edges, the base's file
+     -
+
+.. list-table:: Final revision, tce_top
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - tce_top.gds
+     - the base's layout streamed again with the final slices' layouts
+       merged in
+     -
+   * - tce_top.lef
+     - abstract written from the base's database
+     -
+   * - tce_top_slow.lib, tce_top_typical.lib, tce_top_fast.lib
+     - timing view, one corner each, with the slices timed by the final
+       slice's views
+     - SS, TT, FF
+   * - tce_top.v
+     - the base's routed netlist
+     -
+   * - tce_top_SS.spef, tce_top_TT.spef, tce_top_FF.spef
+     - parasitics of the final top's sign-off extraction
+     - SS, TT, FF
+   * - tce_top_func.sdc, tce_top_shift.sdc
+     - constraints, the base's files
+     - func, shift
+   * - tce_top_pins.csv
+     - pin order and edges, the base's file
+     -
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written from the signed-off layout in an OpenROAD
+session of its own, with the wires extracted and the clocks propagated. Its
+arcs therefore include the clock tree. The slice's views are timed on its
+flow's own extraction and the top's on the sign-off extraction that is
+handed off with it. Both use the functional constraints without the driving
+cell, because your cells drive the pins. scan_en and scan_mode are left
+free, and the scan pins have arcs too. The SRAM macros are the ASAP7
+platform's fakeram and fakeregfile cells. Their Liberty has a single typical
+corner, and every SRAM path in the views is therefore an estimate.
+
+Sign-off extracts each level once with one set of rules and writes the
+result under each corner's name. In r09 the three SPEF files of each level
+are identical.
+
+Block structure
+---------------
+
+tce_top contains the four slices u_slice0 to u_slice3 around a central
+spine. Each slice has its interface pins on its east edge in orientation N,
+so the copies are turned to face the spine.
+
+==========  ==========  ===========
+Instance    Position    Orientation
+==========  ==========  ===========
+u_slice0    north-west  N
+u_slice1    north-east  FN
+u_slice2    south-west  FS
+u_slice3    south-east  S
+==========  ==========  ===========
+
+The slice's interface pins and its core_clk pin are on M4 along its east
+edge, its scan pins on M4 along its west edge, and its supply pins on M6.
+Its abstract blocks M1 to M6 over its whole core, and the top reaches across
+a slice on M7 alone.
+
+To the SoC, tce_top is one hard block, and you integrate it with its own
+views only. The slice's views are needed for a flat analysis of the whole
+block. For flat timing you read tce_slice.v and tce_top.v, annotate
+tce_top_<corner>.spef on the top and tce_slice_<corner>.spef under each of
+u_slice0 to u_slice3, and apply tce_top_func.sdc or tce_top_shift.sdc. The
+project's flat timing check works in this way.
 
 Clocks and resets
 -----------------
@@ -54,6 +227,24 @@ You can assert either reset alone at any time. Either one stops the whole
 engine and drops the layer in progress (see *Interface*, "Resets"). After a
 reset of core_clk alone, an m_axis beat that was already offered stays
 offered, and the engine restarts only after the router has accepted it.
+
+Clock trees
+~~~~~~~~~~~
+
+core_clk and fab_clk enter on the north edge with the stream pins. The top's
+tree on each clock drives the top's own registers and SRAMs, and on core_clk
+it also drives the core_clk pin of every slice, behind which the slice has a
+tree of its own. The slice's Liberty gives the delay of that tree as the
+min_clock_tree_path and max_clock_tree_path arcs of its core_clk pin, and
+the top's tree was built to balance each slice's clock pin against them. A
+slice pin is therefore reached earlier than the top's registers by about
+that delay.
+
+tce_top's Liberty gives the insertion delay of core_clk and fab_clk in the
+same way, and your clock tree tool can balance the block against it. Read
+the figures from the views of the revision that you integrate. For the slice
+views of that time, r06 recorded a clock-pin tree path of 228 to 254 ps
+(min) and 314 to 342 ps (max) at SS, before the slice's ECO.
 
 Port timing
 -----------
@@ -83,32 +274,76 @@ the spine, in the fabric router's order, which the committed pin file
 flow/tce_top/pins.csv gives. West to east the router's 16 byte lanes carry
 s_axis_tdata and m_axis_tdata of each lane side by side, the stream control
 bits lie at the two ends, and the sideband at the east end. The 82 scan pins
-lie on the west edge. The outline, pin layer and pin positions are to be
-filled from runs/. The block routes signals on M1 to M7 and its power on M8
-and M9, so no SoC wire can cross it.
+lie on the west edge. The north pins are on M5 and the west pins on M4, and
+their positions are given in tce_top.lef. The outline is 345.6 x 206.55 um
+(r09), and the slice's is 110.592 x 97.47 um. The block routes signals on M1
+to M7 and its power on M8 and M9, so no SoC wire can cross it.
 
 Power
 -----
 
-The block's supplies are on M9 straps. Connect each rail at the SoC's bump
-sites, 16 um pads at a 50 um pitch for each rail, over the M9 straps. The
-static IR drop is 2.0% in the top's grid and 1.0% in each slice, 3% per rail
-from the bumps inward, so drops in the bumps and the package are the SoC's.
-At full load the 42 macros take 97 mW. The workload's total power and the
-measured drop of each level are to be filled from runs/.
+The block takes its supplies on M9. The VDD and VSS pins of tce_top.lef are
+the M9 straps, 1.6 um wide, with a strap of each rail every 5.6 um, and the
+M8 straps below them have the same width and pitch. Connect each rail at the
+SoC's bump sites, 16 um pads at a 50 um pitch for each rail. The top's grid
+assumes the VDD pads on a 50 um grid whose origin lies 12.5 um (a quarter
+pitch) south-west of the die centre, and the VSS pads on the same grid 12.5
+um north-east of it. Every pad then covers three M9 straps of its own rail,
+and the top's IR analysis feeds each rail at points on those straps under
+each pad.
+
+Inside the block the grid comes down from M9 through M8 and M7 to the
+spine's M5 and M6 straps and M1 and M2 rails. Each slice carries its
+supplies on M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The top crosses every slice's M6 pins with M7 straps 5.376 um apart,
+placed so that a VDD and a VSS strap straddle the slice's centre line in all
+four orientations. The slice's own IR analysis is fed where these M7 straps
+land on its M6 pins, and the two levels' drops add without a gap.
+
+The static IR drop limit is 3% per rail from the bumps inward, of which the
+top's grid has 2.0% and each slice 1.0%, so drops in the bumps and the
+package are the SoC's. The figures below rest on the typical-only SRAM
+views and are estimates. Both levels miss their shares. A changed
+grid is needed at both levels.
+
+=====================  ==========  =============  =============
+Level                  Limit       VDD (r09)      VSS (r09)
+=====================  ==========  =============  =============
+tce_slice              1.0%        1.103%         1.068%
+tce_top                2.0%        3.52%          3.30%
+both, summed per rail  3%          4.62%          4.37%
+=====================  ==========  =============  =============
+
+At full load the 42 macros take 97 mW. The whole block's power on the
+workload has not been recorded in a run. For a single slice, r04 recorded
+87.7 mW, of which 68.9 mW is in the macros (an estimate).
 
 Scan
 ----
 
-The block has 40 scan chains of SDFH mux-D flip-flops. scan_in and scan_out
-8k to 8k + 7 belong to u_slicek, and 32 to 39 to the top. Each chain stays in
-one clock domain. Which of the top's chains are on fab_clk, and the length of
-every chain, are to be filled from runs/.
+The block has 40 scan chains of SDFH mux-D flip-flops, and each chain stays
+in one clock domain. The slices' chains pass through the top's scan pins
+unchanged.
+
+===========================  ==========  ========
+Chains (scan_in, scan_out)   Owner       Clock
+===========================  ==========  ========
+8k to 8k + 7                 u_slicek    core_clk
+32 to 37                     tce_top     core_clk
+38 and 39                    tce_top     fab_clk
+===========================  ==========  ========
 
 For test, you hold scan_mode high, which keeps the synchronized resets
 inactive and opens every clock gate, and you use scan_en to shift at 10 ns
-on both clocks. The reset synchronizers are not in the chains. In functional
+on both clocks. tce_top_shift.sdc times the shift with a 3.0 ns budget on
+every port. The reset synchronizers are not in the chains. In functional
 mode, tie scan_en and scan_mode low.
+
+In r09 the project's scan shift simulation shifted data through all 40
+chains of the routed netlists of both levels, 19,677 scan flip-flops in all.
+The length of each chain has not been recorded for a routed layout. At
+placement in r03 the top's core_clk chains held 798 to 808 flip-flops and
+its fab_clk chains 537 and 546.
 
 Programming sequence
 --------------------

@@ -28,7 +28,17 @@ tce_slice_final_block_views := $(sort $(wildcard flow/tce_slice/*)) $(sort $(wil
   flow/eco/tce_slice.tcl
 $(tce_slice_final_rtl): $(FINAL_SRC)/applied ;
 $(BUILD)/tce_slice_final/synth.hash: $(FINAL_SRC)/applied
-$(eval $(call level_views,tce_slice_final))
+
+# Views of the final slice, named as the base's, since the module is tce_slice in both revisions
+.PHONY: views-tce_slice_final
+$(BUILD)/tce_slice_final/tce_slice.lef: $(BUILD)/tce_slice_final/$(VIEW_SOURCE).odb $(BUILD)/tce_slice_final/views.hash
+	$(call stage,tce_slice_final,abstract,$(OPENROAD) flow/common/abstract.tcl)
+
+$(BUILD)/tce_slice_final/tce_slice_%.lib: $(BUILD)/tce_slice_final/$(VIEW_SOURCE).odb $(BUILD)/tce_slice_final/views.hash
+	$(call stage,tce_slice_final,timing_model_$*,VIEW=$* $(OPENROAD) flow/common/timing_model.tcl)
+
+views-tce_slice_final: $(BUILD)/tce_slice_final/tce_slice.lef \
+  $(foreach corner,$(view_corners),$(BUILD)/tce_slice_final/tce_slice_$(corner).lib) ;
 
 # Design descriptions of the final revision for sign-off
 $(FINAL_SRC)/applied: eco/design.py design.json designs/tce_slice.json
