@@ -10,22 +10,38 @@ mkdir -p "$STEP_LOG_DIR"
 summary=$STEP_LOG_DIR/summary.log
 : > "$summary"
 
-# Build the slice to its ECO layout and views
-$step slice-build 150 $make eco-tce_slice views-tce_slice | tee -a "$summary"
+# Run a step in the background, its result lines kept for the summary
+background() {
+  local name=$1
+  shift
+  $step "$name" "$@" > "$STEP_LOG_DIR/$name.out" 2>&1 &
+}
 
-# Sign off the slice while the top is built
-# The top reads only the slice's views and GDS, which the slice's sign-off leaves alone.
-$step slice-signoff 90 signoff run signoff/tce_slice.toml --record > "$STEP_LOG_DIR/slice-signoff.out" 2>&1 &
-slice_job=$!
-$step top-build 150 $make finish-tce_top | tee -a "$summary"
-wait $slice_job
-cat "$STEP_LOG_DIR/slice-signoff.out" | tee -a "$summary"
+# Build both revisions of the slice side by side
+# The final revision is placed into the base's core, which its settings carry, so it needs nothing of
+# the base's build until its sign-off compares the two.
+background slice-build 150 $make eco-tce_slice views-tce_slice
+background slice-final-build 150 $make final-sources eco-tce_slice_final views-tce_slice_final
+wait
+cat "$STEP_LOG_DIR/slice-build.out" "$STEP_LOG_DIR/slice-final-build.out" | tee -a "$summary"
 
-# Sign off the top
-$step top-signoff 150 signoff run signoff/tce_top.toml --record | tee -a "$summary"
+# Sign off both slices while the top is built
+# The top reads only the base slice's views and GDS, which the slices' sign-off leaves alone.
+background slice-signoff 120 signoff run signoff/tce_slice.toml --record
+background slice-final-signoff 120 signoff run signoff/tce_slice_final.toml --record
+$step top-build 180 $make finish-tce_top | tee -a "$summary"
+$step top-final-build 20 $make final-tce_top | tee -a "$summary"
 
-# Project checks on the finished layouts
-for check in $($make -s print-signoff-checks); do
+# Sign off both tops side by side
+background top-signoff 150 signoff run signoff/tce_top.toml --record
+background top-final-signoff 150 signoff run signoff/tce_top_final.toml --record
+wait
+for name in slice-signoff slice-final-signoff top-signoff top-final-signoff; do
+  tee -a "$summary" < "$STEP_LOG_DIR/$name.out"
+done
+
+# Project checks on the finished layouts, then the hand-off and the revisions' identity
+for check in $($make -s print-signoff-checks) handoff check-revision-identity test-check-revision-identity; do
   $step "$check" 60 $make "$check" | tee -a "$summary"
 done
 

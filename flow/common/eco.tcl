@@ -50,101 +50,107 @@ if {[file exists $eco_parasitics/SS.spef] && [file exists $eco_parasitics/FF.spe
 report_corner_slack eco_start
 report_register_clock_slew eco_start
 
-# Open the layout for edits
-remove_fillers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Buffer the SRAM clock pins
-# A buffer fed from the trunk takes the input of the leaf's own buffer, which saves that stage's delay for a
-# macro beside the leaf driver.
-set new_cells {}
-set touched {}
-foreach {name net_name location feed pins} $eco_clock_buffers {
-  set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
-  if {$net ni $touched} {
-    lappend touched $net
+# Keep the layout when nothing is to be changed
+# Every edit needs a detailed route of the whole slice, so the stage routes only for real edits.
+if {[llength $eco_clock_buffers] || [llength $eco_hold_buffers]} {
+  # Open the layout for edits
+  remove_fillers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -location $location \
-    -buffer_name $name -net_name $net_name
-  set inst [driver_of [lindex $pins 0]]
-  [[$inst findITerm Y] getNet] setSigType CLOCK
-  if {$feed eq "trunk"} {
-    set input [$inst findITerm A]
-    set leaf_driver [driver_of [[$input getNet] getName]]
-    $input disconnect
-    $input connect [[$leaf_driver findITerm A] getNet]
-  }
-  lappend new_cells $inst
-  puts "ECO: [$inst getName] drives [llength $pins] pins from [[[$inst findITerm A] getNet] getName]"
-}
+  global_route -start_incremental
 
-# Buffer the hold misses
-foreach {name net_name cell pins} $eco_hold_buffers {
-  set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
-  if {$net ni $touched} {
-    lappend touched $net
-  }
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $name -net_name $net_name
-  lappend new_cells [driver_of [lindex $pins 0]]
-  puts "ECO: $name ahead of [join $pins]"
-}
-
-# Legalize the new cells alone
-# Every other cell is locked, so the legalizer moves none of them.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Clear the wires of the nets that the edits changed
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+  # Buffer the SRAM clock pins
+  # A buffer fed from the trunk takes the input of the leaf's own buffer, which saves that stage's delay for a
+  # macro beside the leaf driver.
+  set new_cells {}
+  set touched {}
+  foreach {name net_name location feed pins} $eco_clock_buffers {
+    set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+    if {$net ni $touched} {
       lappend touched $net
     }
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -location $location \
+      -buffer_name $name -net_name $net_name
+    set inst [driver_of [lindex $pins 0]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    if {$feed eq "trunk"} {
+      set input [$inst findITerm A]
+      set leaf_driver [driver_of [[$input getNet] getName]]
+      $input disconnect
+      $input connect [[$leaf_driver findITerm A] getNet]
+    }
+    lappend new_cells $inst
+    puts "ECO: [$inst getName] drives [llength $pins] pins from [[[$inst findITerm A] getNet] getName]"
   }
-}
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "ECO: rerouting [$net getName]"
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
-# Route
-set_thread_count $route_threads
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -output_maze $build_dir/eco_maze.log -verbose 1
-set_thread_count $threads
-set violations [drt::detailed_route_num_drvs]
-puts "Detailed route: $violations violations"
-if {$violations > 0} {
-  error "the ECO route left $violations violations"
-}
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
-}
-
-# Refill the rows
-set fill_masters {}
-foreach vt $vt_flavours {
-  foreach cell $fill_cells {
-    lappend fill_masters [string map [list _ASAP7_75t_$primary_vt _ASAP7_75t_$vt] $cell]
+  # Buffer the hold misses
+  foreach {name net_name cell pins} $eco_hold_buffers {
+    set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $name -net_name $net_name
+    lappend new_cells [driver_of [lindex $pins 0]]
+    puts "ECO: $name ahead of [join $pins]"
   }
+
+  # Legalize the new cells alone
+  # Every other cell is locked, so the legalizer moves none of them.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Clear the wires of the nets that the edits changed
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: rerouting [$net getName]"
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+  # Route
+  set_thread_count $route_threads
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -output_maze $build_dir/eco_maze.log -verbose 1
+  set_thread_count $threads
+  set violations [drt::detailed_route_num_drvs]
+  puts "Detailed route: $violations violations"
+  if {$violations > 0} {
+    error "the ECO route left $violations violations"
+  }
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+
+  # Refill the rows
+  set fill_masters {}
+  foreach vt $vt_flavours {
+    foreach cell $fill_cells {
+      lappend fill_masters [string map [list _ASAP7_75t_$primary_vt _ASAP7_75t_$vt] $cell]
+    }
+  }
+  filler_placement $fill_masters
+} else {
+  puts "ECO: no edits listed, the finished layout stands"
 }
-filler_placement $fill_masters
 global_connect
 check_placement -verbose
 set legal_placement 1
