@@ -423,6 +423,22 @@ old or the new code. A hold check between asynchronous clocks has no meaning,
 so it is removed on these paths alone. The link's up flags cross through
 tce_sync in the same way.
 
+*SRAM clock lead.* Every SRAM input needs 50 ps of hold after the SRAM's
+clock edge at every corner, 55 ps with the 10% derate of the typical-only
+views, and 63 ps with the 8 ps hold uncertainty. A register beside the SRAM
+gives about 30 ps of clock-to-output at FF. Clocked at its registers'
+arrival, each SRAM input would therefore need about 35 ps of delay cells at
+FF, about five BUFx2 per input bit, and the delay cells sit in the setup
+paths too. The clock tree step instead clocks each SRAM from a buffer of
+its own, fed from the register tree one or more levels above the nearest
+register leaf, so that the SRAM leads that leaf's registers by 10 to 40 ps
+at FF, 25 ps where the tree's levels allow it. That leaves about 10 ps per
+input to delay cells. The lead costs register-to-SRAM setup paths about
+45 ps at SS and gives the same to SRAM-to-register paths, whose 218 ps
+clock-to-output makes them the longer ones. Paths from an SRAM back into
+itself, such as the accumulate loop from a bank's read data through the
+adder to its write data, keep both ends on one clock pin and are unchanged.
+
 Resets
 ------
 

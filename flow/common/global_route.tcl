@@ -8,7 +8,20 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file mkdir $build_dir/reports
 pin_access
-global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose -allow_congestion
+
+# Stop on more than a few overflowing gcells
+# A few single-track overflows at a macro's edge are left to the detailed router, which clears them in its first
+# passes. The slice's first route after the SRAM clock buffers went in had 4, in one row of gcells along the
+# north banks' lower edge.
+set overflow_max 10
+set stream [open $build_dir/reports/global_route_congestion.rpt]
+set overflows [regexp -all {violation type} [read $stream]]
+close $stream
+puts "Global route: $overflows overflowing gcells"
+if {$overflows > $overflow_max} {
+  error "global route left $overflows overflowing gcells, over $overflow_max"
+}
 estimate_parasitics -global_routing
 report_corner_slack routed
 

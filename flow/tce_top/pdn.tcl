@@ -25,7 +25,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.752 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 1.0
+# M8 carries the slices' current sideways to the bump columns, so it is as wide as the deck allows with
+# 1.0 um spacing.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 0.9
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -44,7 +46,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # pattern then falls on the same slice coordinates, to within one strap, in
 # all four orientations.
 set slice_width [expr {[[[ord::get_db] findMaster tce_slice] getWidth] / double($dbu)}]
-set slice_pitch 5.376
+# The slices' supply pins are split one pitch apart to match, so keep the two in step.
+set slice_pitch 2.688
 set slice_offset [expr {fmod($slice_width / 2 - 0.512, $slice_pitch)}]
 define_pdn_grid -name slices -macro -cells tce_slice -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo] -starts_with POWER
