@@ -45,6 +45,14 @@ for check in $($make -s print-signoff-checks) handoff check-revision-identity te
   $step "$check" 60 $make "$check" | tee -a "$summary"
 done
 
+# The same checks on the final revision, whose top is the base's layout with the final slices
+final="SLICE_LEVEL=tce_slice_final TOP_SIGNOFF=tce_top_final RESET_X_ROOT=build/final/src"
+for check in $($make -s print-signoff-checks); do
+  case $check in
+    check-*) $step "final-$check" 60 $make $final "$check" | tee -a "$summary" ;;
+  esac
+done
+
 passed=$(grep -c '^STEP PASS ' "$summary" || true)
 failed=$(grep -c '^STEP FAIL ' "$summary" || true)
 echo "$passed passed, $failed failed"

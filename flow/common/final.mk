@@ -2,7 +2,7 @@
 
 .PHONY: final-sources
 FINAL_SRC := $(BUILD)/final/src
-final_inputs := eco/final.patch $(sort $(wildcard rtl/*/*.sv) $(wildcard model/*.py) $(wildcard tb/*.sv))
+final_inputs := eco/final.patch $(sort $(wildcard rtl/*/*.sv) $(wildcard model/*.py) $(wildcard tb/*.sv) $(wildcard scripts/*))
 
 # Copy the frozen sources and apply the patch
 # The stamp follows the patch and the base sources by content, so the copy is redone only when either changes.
@@ -12,7 +12,7 @@ $(BUILD)/final/sources.hash: FORCE
 $(FINAL_SRC)/applied: $(BUILD)/final/sources.hash
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)
-	cp -r rtl model tb $(FINAL_SRC)/
+	cp -r rtl model tb scripts $(FINAL_SRC)/
 	patch -d $(FINAL_SRC) -p1 --no-backup-if-mismatch < eco/final.patch
 	touch $@
 

@@ -8,9 +8,14 @@ SIGNOFF_CHECKS := check-reset-x test-check-reset-x check-scan-shift test-check-s
   check-channels test-check-channels check-slice-pins test-check-slice-pins check-ir-sum test-check-ir-sum \
   test-ir-sources
 
-SLICE_FINAL := $(BUILD)/tce_slice/eco
+# The final revision's checks name its slice level and its top's sign-off on the command line. Its top
+# reuses the base's layout.
+SLICE_LEVEL ?= tce_slice
+TOP_SIGNOFF ?= tce_top
+SLICE_FINAL := $(BUILD)/$(SLICE_LEVEL)/eco
 TOP_FINAL := $(BUILD)/tce_top/final
 SIGNOFF_OUT := $(BUILD)/signoff
+RESET_X_ROOT ?= .
 
 # A check run on a bad input, which must fail and print the given text
 define must_fail
@@ -29,7 +34,7 @@ endef
 # Each bad input leaves a register unknown after reset: one domain's reset skipped, a reset of two cycles, or
 # the clock gates left closed during reset (the design before its fix for R4).
 .PHONY: check-reset-x test-check-reset-x
-RESET_X := python3 scripts/reset_xcheck.py
+RESET_X := python3 $(RESET_X_ROOT)/scripts/reset_xcheck.py
 check-reset-x:
 	$(RESET_X) slice
 	$(RESET_X) top
@@ -65,7 +70,7 @@ test-check-scan-shift:
 # Flat timing of the top with the four slice netlists, each mode and corner in a session of its own
 .PHONY: check-flat-timing test-check-flat-timing
 FLAT_TIMING = TOP_NETLIST=$(TOP_FINAL).v SLICE_NETLIST=$(SLICE_FINAL).v \
-  TOP_SPEF=$(SIGNOFF_OUT)/tce_top/parasitics/$(2).spef SLICE_SPEF=$(SIGNOFF_OUT)/tce_slice/parasitics/$(2).spef \
+  TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/$(2).spef SLICE_SPEF=$(SIGNOFF_OUT)/$(SLICE_LEVEL)/parasitics/$(2).spef \
   MODE=$(1) VIEW=$(3) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 check-flat-timing:
 	@mkdir -p $(BUILD)/checks
@@ -79,7 +84,7 @@ check-flat-timing:
 
 # The slice's parasitics taken for the top's, which leaves the slice copies' nets unannotated
 test-check-flat-timing:
-	$(call must_fail,flat_timing_wrong_spef,$(subst SLICE_SPEF=$(SIGNOFF_OUT)/tce_slice,SLICE_SPEF=$(SIGNOFF_OUT)/tce_top,$(call FLAT_TIMING,func,SS,slow)),FAIL)
+	$(call must_fail,flat_timing_wrong_spef,$(subst SLICE_SPEF=$(SIGNOFF_OUT)/$(SLICE_LEVEL),SLICE_SPEF=$(SIGNOFF_OUT)/$(TOP_SIGNOFF),$(call FLAT_TIMING,func,SS,slow)),FAIL)
 
 # SLVT share of both levels; the bad input swaps every logic cell for its SLVT twin
 .PHONY: check-slvt test-check-slvt
@@ -111,7 +116,7 @@ test-check-channels:
 # Slice pin sides and the copies' orientations; the bad input turns a copy away from the spine
 .PHONY: check-slice-pins test-check-slice-pins
 check-slice-pins:
-	python3 scripts/check_slice_pins.py flow/tce_slice/pins.csv $(BUILD)/tce_slice/tce_slice.lef \
+	python3 scripts/check_slice_pins.py flow/tce_slice/pins.csv $(BUILD)/$(SLICE_LEVEL)/tce_slice.lef \
 	  --top-def $(TOP_FINAL).def
 
 test-check-slice-pins:
@@ -121,7 +126,7 @@ test-check-slice-pins:
 # Static IR drop of both levels summed per rail, from their sign-off reports
 .PHONY: check-ir-sum test-check-ir-sum
 check-ir-sum:
-	python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/tce_slice $(SIGNOFF_OUT)/tce_top
+	python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/$(SLICE_LEVEL) $(SIGNOFF_OUT)/$(TOP_SIGNOFF)
 
 test-check-ir-sum:
 	$(call must_fail,ir_top_no_vss,python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/tce_slice \
