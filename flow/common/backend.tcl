@@ -147,12 +147,14 @@ proc register_clock_arrival {pins corner} {
 # Clock each macro from a buffer of its own, ahead of its registers
 # The buffer sits at the macro's clock pins, so the leaves keep light loads. Its feed starts at the input of the
 # buffer that drives the nearest register leaf and climbs the tree one buffer at a time, as long as that brings
-# the macro's lead over the leaf's registers at FF closer to macro_clock_lead. The lead gives the SRAM inputs
-# their hold time, which buffers in the data paths would otherwise give.
+# the macro's lead at FF closer to its master's entry in macro_clock_lead. The lead is taken over the mean
+# arrival of the registers that drive the macro's inputs, which for the weight SRAM sit behind a clock gate and
+# are clocked earlier than any leaf nearby, and it is measured with the buffers legalized, since a buffer
+# moved off the macro's edge adds wire. The lead gives the SRAM inputs their hold time, which buffers in the
+# data paths would otherwise give.
 proc clock_macros_ahead {entries sinks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_buffer]
-  lassign $::macro_clock_lead lead_min lead_target lead_max
   set macros [dict create]
   foreach entry $entries {
     lassign $entry iterm root
@@ -181,15 +183,26 @@ proc clock_macros_ahead {entries sinks} {
         }
       }
     }
-    set registers {}
     set feed $root
     if {$leaf_driver ne ""} {
-      foreach other [[[$leaf_driver findITerm Y] getNet] getITerms] {
-        if {[$other isInputSignal]} {
-          lappend registers [sta_pin $other]
-        }
-      }
       set feed [[$leaf_driver findITerm A] getNet]
+    }
+
+    # Find the registers that drive the macro's inputs
+    set inputs {}
+    foreach other [$macro getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+        lappend inputs [sta_pin $other]
+      }
+    }
+    set registers {}
+    foreach start [all_fanin -to $inputs -startpoints_only -flat] {
+      if {[llength [get_property $start clocks]] && ![[[sta::sta_to_db_pin $start] getInst] isBlock]} {
+        lappend registers $start
+      }
+    }
+    if {![llength $registers]} {
+      error "no register drives [$macro getName]"
     }
 
     # Place the buffer at the pins
@@ -202,8 +215,11 @@ proc clock_macros_ahead {entries sinks} {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     dict set macros $name [dict create buffer $buffer pin [sta_pin $iterm] registers $registers \
-      feeds [list $feed] lead {} done [expr {$leaf_driver eq ""}]]
+      feeds [list $feed] lead {} done [expr {$leaf_driver eq ""}] \
+      bounds [dict get $::macro_clock_lead [[$macro getMaster] getName]]]
+    puts "Clock tree: [$macro getName] is driven by [llength $registers] registers"
   }
+  detailed_placement
 
   # Climb the tree while the lead falls short
   while {1} {
@@ -215,6 +231,7 @@ proc clock_macros_ahead {entries sinks} {
       }
       set arrival [register_clock_arrival [list [dict get $macro pin]] ff]
       set lead [expr {[register_clock_arrival [dict get $macro registers] ff] - $arrival}]
+      lassign [dict get $macro bounds] lead_min lead_target lead_max
       dict set macros $name lead [concat [dict get $macro lead] $lead]
       set feed [lindex [dict get $macro feeds] end]
       set driver ""
@@ -242,6 +259,7 @@ proc clock_macros_ahead {entries sinks} {
   # Keep the feed whose lead lies closest to the target, within the bounds
   dict for {name macro} $macros {
     set leads [dict get $macro lead]
+    lassign [dict get $macro bounds] lead_min lead_target lead_max
     if {![llength $leads]} {
       puts "Clock tree: [dict get $macro buffer] fed from the clock port"
       continue
@@ -265,7 +283,7 @@ proc clock_macros_ahead {entries sinks} {
       $input disconnect
       $input connect $feed
     }
-    puts [format "Clock tree: %s fed from %s, %.1f ps ahead of its leaf's registers at FF (tried %s)" \
+    puts [format "Clock tree: %s fed from %s, %.1f ps ahead of its registers at FF (tried %s)" \
       [[dict get $macro buffer] getName] [$feed getName] [lindex $leads $chosen] \
       [join [lmap lead $leads {format %.1f $lead}] {, }]]
   }

@@ -2,7 +2,7 @@
 
 .PHONY: final-sources
 FINAL_SRC := $(BUILD)/final/src
-final_inputs := eco/final.patch $(sort $(wildcard rtl/*/*.sv) $(wildcard model/*.py) $(wildcard tb/*.sv) $(wildcard scripts/*))
+final_inputs := eco/final.patch $(sort $(wildcard rtl/*/*.sv) $(wildcard model/*.py) $(wildcard tb/*.sv) $(wildcard scripts/*.py scripts/*.sh scripts/*.tcl))
 
 # Copy the frozen sources and apply the patch
 # The stamp follows the patch and the base sources by content, so the copy is redone only when either changes.

@@ -63,11 +63,14 @@ set place_density 0.60
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 set clock_buffer_strong BUFx16f_ASAP7_75t_$primary_vt
-# SRAM clock lead over the nearest register leaf at FF, in ps: least, target, most
+# SRAM clock lead over the registers that drive each SRAM, at FF, in ps: least, target, most
 # The SRAM inputs need 50 ps of hold (55 ps with the derate of the typical-only views) plus the 8 ps
 # uncertainty, against about 30 ps of clock-to-output at FF from a register beside them. A lead of 25 ps
-# leaves about 40 ps to the data path, and costs about 45 ps of setup at SS on register-to-SRAM paths.
-set macro_clock_lead {10 25 40}
+# leaves about 10 ps to the data path, and costs about 45 ps of setup at SS on register-to-SRAM paths.
+set macro_clock_lead {
+  fakeregfile_128x64 {10 25 40}
+  fakeram7_64x256 {10 25 40}
+}
 # A leaf buffer is kept within this distance of its registers' centre, in um
 set clock_leaf_reach 20
 # Leaves whose registers see a slower edge than this at SS, in ps, get the stronger buffer. The limit of

@@ -77,11 +77,14 @@ set place_options {-bin_grid_count 128}
 # The slices stay on the tree, which balances their clock pins against the tree paths of their views.
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
-# SRAM clock lead over the nearest register leaf at FF, in ps: least, target, most
+# SRAM clock lead over the registers that drive each SRAM, at FF, in ps: least, target, most
 # The SRAM inputs need 50 ps of hold (55 ps with the derate of the typical-only views) plus the 8 ps
 # uncertainty, against about 30 ps of clock-to-output at FF from a register beside them. A lead of 25 ps
-# leaves about 40 ps to the data path, and costs about 45 ps of setup at SS on register-to-SRAM paths.
-set macro_clock_lead {10 25 40}
+# leaves about 10 ps to the data path, and costs about 45 ps of setup at SS on register-to-SRAM paths.
+set macro_clock_lead {
+  fakeram_256x128 {10 25 40}
+  fakeram_256x64 {10 25 40}
+}
 # A leaf buffer is kept within this distance of its registers' centre, in um
 set clock_leaf_reach 20
 # Leaves whose registers see a slower edge than this at SS, in ps, get the stronger buffer. The limit of
