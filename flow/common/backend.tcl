@@ -196,9 +196,15 @@ proc clock_macros_ahead {entries sinks} {
       }
     }
     set registers {}
-    foreach start [all_fanin -to $inputs -startpoints_only -flat] {
-      if {[llength [get_property $start clocks]] && ![[[sta::sta_to_db_pin $start] getInst] isBlock]} {
-        lappend registers $start
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      set db_pin [sta::sta_to_db_pin $start]
+      if {$db_pin eq "NULL" || $db_pin eq "" || [[$db_pin getInst] isBlock]} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $start]] {
+        if {[get_property $clock_pin is_register_clock]} {
+          lappend registers $clock_pin
+        }
       }
     }
     if {![llength $registers]} {
