@@ -262,7 +262,7 @@ proc clock_macros_ahead {entries sinks} {
     }
   }
 
-  # Keep the feed whose lead lies closest to the target, within the bounds
+  # Keep the feed whose lead lies closest to the target, within the bounds where one does
   dict for {name macro} $macros {
     set leads [dict get $macro lead]
     lassign [dict get $macro bounds] lead_min lead_target lead_max
@@ -281,7 +281,13 @@ proc clock_macros_ahead {entries sinks} {
       }
     }
     if {$best == inf} {
-      set chosen [expr {[llength $leads] - 1}]
+      for {set index 0} {$index < [llength $leads]} {incr index} {
+        set distance [expr {abs([lindex $leads $index] - $lead_target)}]
+        if {$distance < $best} {
+          set chosen $index
+          set best $distance
+        }
+      }
     }
     set feed [lindex [dict get $macro feeds] $chosen]
     set input [[dict get $macro buffer] findITerm A]
