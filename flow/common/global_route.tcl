@@ -14,7 +14,7 @@ global_route -congestion_report_file $build_dir/reports/global_route_congestion.
 # A few single-track overflows at a macro's edge are left to the detailed router, which clears them in its first
 # passes. The slice's first route after the SRAM clock buffers went in had 4, in one row of gcells along the
 # north banks' lower edge.
-set overflow_max 10
+set overflow_max [expr {[info exists route_overflow_max] ? $route_overflow_max : 10}]
 set stream [open $build_dir/reports/global_route_congestion.rpt]
 set overflows [regexp -all {violation type} [read $stream]]
 close $stream
