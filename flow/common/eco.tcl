@@ -52,7 +52,7 @@ report_register_clock_slew eco_start
 
 # Keep the layout when nothing is to be changed
 # Every edit needs a detailed route of the whole slice, so the stage routes only for real edits.
-if {[llength $eco_clock_buffers] || [llength $eco_hold_buffers]} {
+if {[llength $eco_clock_buffers] || [llength $eco_hold_buffers] || $eco_repair} {
   # Open the layout for edits
   remove_fillers
   foreach {layer adjustment} $layer_adjustments {
@@ -95,11 +95,32 @@ if {[llength $eco_clock_buffers] || [llength $eco_hold_buffers]} {
     puts "ECO: $name ahead of [join $pins]"
   }
 
+  # Repair slew and setup on the routed wires
+  if {$eco_repair} {
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design -slew_margin $eco_slew_margin -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend new_cells $inst
+      }
+    }
+    puts "ECO: repair added or resized [llength $new_cells] cells"
+  }
+
   # Legalize the new cells alone
   # Every other cell is locked, so the legalizer moves none of them.
+  set changed [dict create]
+  foreach inst $new_cells {
+    dict set changed [$inst getName] 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

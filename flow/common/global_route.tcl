@@ -15,9 +15,13 @@ global_route -congestion_report_file $build_dir/reports/global_route_congestion.
 # passes. The slice's first route after the SRAM clock buffers went in had 4, in one row of gcells along the
 # north banks' lower edge.
 set overflow_max [expr {[info exists route_overflow_max] ? $route_overflow_max : 10}]
-set stream [open $build_dir/reports/global_route_congestion.rpt]
-set overflows [regexp -all {violation type} [read $stream]]
-close $stream
+# The router writes the report only when some gcell overflows.
+set overflows 0
+if {[file exists $build_dir/reports/global_route_congestion.rpt]} {
+  set stream [open $build_dir/reports/global_route_congestion.rpt]
+  set overflows [regexp -all {violation type} [read $stream]]
+  close $stream
+}
 puts "Global route: $overflows overflowing gcells"
 if {$overflows > $overflow_max} {
   error "global route left $overflows overflowing gcells, over $overflow_max"
