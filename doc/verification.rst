@@ -320,9 +320,14 @@ copies, each level annotated with its own sign-off extraction (the slice's
 SPEF read once per copy under its instance path), and the top's SDC of the
 mode with the slice's SRAM derates. Each mode (func, shift) and corner (SS,
 FF) runs in a session of its own. A run fails on a negative setup or hold
-slack, on a driver without parasitics, and on any input that it cannot
-read. Paths through the SRAMs rest on their typical-only views, so they
-are estimates.
+slack, on an endpoint that nothing times, on a driver without parasitics,
+and on any input that it cannot read. Paths through the SRAMs rest on their
+typical-only views, so they are estimates.
+
+In shift mode, scan_mode's constant is moved from the port onto its loads,
+except the ones that lead to an ICG's SE pin, as the flow does in its own
+shift-mode sessions. With SE held at 1, OpenSTA passes only the falling
+clock edge through an ICG and every register behind it would go untimed.
 
 ``make test-check-flat-timing`` reads the top's extraction in place of the
 slice's, which leaves the slices' nets unannotated, and must fail.
@@ -374,9 +379,10 @@ fail on a top DEF without straps over the slices. The top's M8 straps run
 parallel to the slice's M6 pins, so the top reaches the pins through M7,
 and these vias are the points where the two grids meet.
 
-Results of these checks in run r09 are in the run record. Note that in
-shift mode flat timing passed a scan-input hold path that sign-off fails
-at the top, so its shift results are not complete.
+Results of these checks are in the run records. Before that change, flat
+timing passed the shift hold path that sign-off failed in r09. Run on the
+r09 layout it now fails that path (hold -6.1 ps at FF, captured[27] to
+weight_data_q[78]/SI), which is its bad input for this fault.
 
 The top's stream pin order is checked by ``make check-pins-tce_top`` in CI
 (see *Integration*, "Pins and outline").
