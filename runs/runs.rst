@@ -134,3 +134,36 @@ the record of the run that shows it.
      - 0
      - 10,779 (slice), 71,384 (top)
      - r09_make_signoff.rst
+   * - r10
+     - fc4d205 (stages to route), 17441ac (ECO)
+     - tce_slice
+     - GDS, sign-off (SIGNOFF PASS)
+     - +7.1
+     - 0
+     - +3.6 (FF)
+     - 4 (first global route)
+     - 0
+     - 10,779
+     - r10_sram_clock_lead.rst, r12_ir_grids.rst, r13_clock_data_slew.rst
+   * - r10
+     - 59f446f (to the shift stage), 17441ac (global route)
+     - tce_top
+     - detailed route, not finished
+     - +4.7 (global route)
+     - 0
+     - +10.1 (FF, global route)
+     - 0
+     - -
+     - 71,384
+     - r11_shift_timing.rst, r13_clock_data_slew.rst
+   * - r15
+     - ea32866, 59f446f
+     - tce_slice_final
+     - global route, stopped
+     - -28.9 (tree stage)
+     - -74.4
+     - +8.9 (FF, tree stage)
+     - 77
+     - -
+     - 10,779
+     - r15_final_revision.rst
