@@ -102,9 +102,38 @@ Figure          r09            estimate       r10 sign-off
 =============== ============== ============== ==============
 Slice VDD       1.103%         0.884%         0.898%
 Slice VSS       1.068%         0.845%         0.881%
-Top VDD         3.520%         2.954%         TOP_VDD
-Top VSS         3.30%          2.824%         TOP_VSS
+Top VDD         3.520%         2.954%         1.018% (estimate)
+Top VSS         3.30%          2.824%         0.784% (estimate)
 =============== ============== ============== ==============
+
+The r10 top was not signed off. Its figures are estimates: the sign-off's
+own analysis (layer resistances, bump boxes, the slices' 738 pin shapes per
+rail) re-run in OpenROAD on the r10 top's global-route database, with r09's
+instance powers (slices and SRAMs by name, 17,192 renamed top cells at the
+mean power of their master, 401.5 mW in all). The same script reproduced
+r09's voltage files byte for byte. The worst points are now two SRAM clock
+buffers of the top, about half of it on their M2 rails (VDD at
+clkbuf_macro_u_core_u_tile_buffer_u_bank2_u_macro, VSS at
+clkbuf_macro_u_core_u_interleaver_u_buffer0_u_macro). With the top cells'
+power spread evenly instead, the worst is the interleaver SRAMs at 0.61%
+and 0.63%. The path from a bump to the worst slice's pins now reads:
+
+========== ======================== ========================
+Element    u_slice2 VDD (mV)        u_slice1 VSS (mV)
+========== ======================== ========================
+M9         0.530                    0.520
+V8         0.094                    0.099
+M8         0.625                    0.572
+V7         0.029                    0.027
+M7         0.248                    0.255
+V6         0.080                    0.069
+M6 (pins)  0.143                    0.117
+Total      1.752 (0.250%)           1.660 (0.237%)
+========== ======================== ========================
+
+M8 carried 14.0 mV of r09's path and carries 0.6 mV now. With the slice's
+signed-off drop the sum is 1.92% on VDD and 1.67% on VSS (estimate), within
+the 3% per rail.
 
 The estimate column is the grid variant alone on the r09 layouts, before
 the slice's pins were split. The slice's worst point is now the clock
@@ -115,4 +144,5 @@ Not checked
 
 - The estimates were made before the slice was routed again; r10's slice was routed with the bank straps,
   and its sign-off passed DRC, LVS and routing.
-- The VSS figure for the unchanged top was taken from r09 and not re-run.
+- The top's figures rest on r09's power and on a database before detailed routing; sign-off takes both
+  from the finished layout.

@@ -12,51 +12,57 @@ input and output on an 800 MHz fabric clock.
 
 ## Targets and results
 
-Figures come from run r09 (runs/r09_make_signoff.rst): `make signoff` on a
-clean checkout at commit b6f393f (with fc44778 for the top) rebuilt and
-signed off the slice, and the top was built and signed off from an empty
-build folder at the same inputs, without its two route repair stages.
-Timing is at SS with 5% OCV, 10% on the typical-only SRAM views and the
-locked uncertainty. Figures that rest on the typical-only SRAM views (IR
-drop, power, SRAM paths) are estimates.
+Figures come from run r10 (runs/runs.rst), a build of this session in a
+working build folder, stage by stage, with the flow of the commits that
+its records name. It is not a `make signoff` from a clean checkout: the
+last such run is r09 (runs/r09_make_signoff.rst), whose figures stand in
+the right-hand column. Timing is at SS with 5% OCV, 10% on the
+typical-only SRAM views and the locked uncertainty. Figures that rest on
+the typical-only SRAM views (IR drop, power, SRAM paths) are estimates.
 
-| Target | Limit | Measured (r09) |
-|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; ir fails (below) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; rtl, ir, slack, clocks, electrical and levels fail |
-| core_clk 943 ps at SS, slice | setup and hold slack at least 0 at SS, TT and FF | setup +2.3 ps, hold +6.6 ps (FF) |
-| core_clk and fab_clk, top | setup and hold slack at least 0 | setup +3.7 ps; hold -5.1 ps at FF (11 endpoints, scan inputs of weight_data_q) |
-| scan shift at 10 ns, top | slack at least 0 | setup +815.5 ps; hold as above |
-| flat timing over both levels | slack at least 0, each mode and corner | func: setup +2.3 ps (SS), hold -3.1 ps (SS, 1 endpoint) and -6.1 ps (FF, 18 endpoints); shift passes |
-| clock-pin slew at TT | at most 60 ps | slice 56.0 ps; top 77.3 ps at 15 interleaver registers |
-| data slew | at most 320 ps | slice passes; top 365 ps at one pin |
-| static IR drop, slice share | at most 1.0% | 1.103% VDD, 1.068% VSS (estimate) |
-| static IR drop, top share | at most 2.0% | 3.52% VDD, 3.30% VSS (estimate) |
-| DRC and LVS | no violation | both levels pass |
-| throughput (bench_pixel_pass_cycles) | at most 16.8 | 16.37 |
-| slice utilization at the end | 51% x 1.08 = 55.1% of core less macros | 61.4% (sign-off's utilisation_pct 75.6%) |
-| SLVT share | at most 32% of instances | slice 12.2%, top 6.0%, design 10.9% |
-| channel between slices | at most 10 um | 7.56 um |
-| slice pins and copy orientations | east edge; N, FN, FS, S | pass |
-| scan shift through every chain | 40 chains | pass, 19,677 scan flops |
-| no unknown control output after reset | Icarus four-state check | pass (slice 84, top 509 signals) |
-| instances | about 124,000 | 4 x 28,770 + 29,246 = 144,326 |
+| Target | Limit | r09 | r10 |
+|---|---|---|---|
+| sign-off, slice | SIGNOFF PASS | FAIL (ir) | SIGNOFF PASS (28 passed) |
+| sign-off, top | SIGNOFF PASS | FAIL (rtl, ir, slack, clocks, electrical, levels) | not run: the top was in its detailed route at the end of the session |
+| core_clk 943 ps, slice | setup and hold slack at least 0 at SS, TT and FF | +2.3 ps, hold +6.6 ps (FF) | +7.1 ps, hold +3.6 ps (FF) |
+| core_clk and fab_clk, top | setup and hold slack at least 0 | +3.7 ps; hold -5.1 ps (FF) | +4.7 ps, hold +10.1 ps (FF), global route estimate |
+| clock-pin slew at TT | at most 60 ps | slice 56.0 ps, top 77.3 ps | slice 17.2 ps, top not measured |
+| data slew | at most 320 ps | top 365 ps at 1 pin | slice 306 ps (FF), top 331 ps at 2 pins (global route estimate) |
+| static IR drop, slice share | at most 1.0% | 1.103% VDD, 1.068% VSS | 0.898% VDD, 0.881% VSS |
+| static IR drop, top share | at most 2.0% | 3.52% VDD, 3.30% VSS | 1.018% VDD, 0.784% VSS (estimate on the global route, r12) |
+| summed IR drop | at most 3% per rail | 4.62% VDD, 4.37% VSS | 1.92% VDD, 1.67% VSS (estimate) |
+| DRC and LVS | no violation | both levels pass | slice passes; top not run |
+| throughput (bench_pixel_pass_cycles) | at most 16.8 | 16.37 | 16.37 |
+| slice utilization at the end | 51% x 1.08 = 55.1% of core less macros | 61.4% (75.6% sign-off) | 60.3% (74.9% sign-off) |
+| hold buffers, slice | | 5,289 | 4,208 |
+| instances | about 124,000 | 4 x 28,770 + 29,246 = 144,326 | 4 x 27,740 + 33,559 = 144,519 (top at global route) |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit 0ed0ccb. Later RTL changes need a reason
-from a report, a review or a failing test, written in their commit and run
-record. The last change before the freeze (the decoder's final beat index)
-came from the top's RTL comparison in r09 and has not been through a top
-layout yet.
+RTL freeze is at commit 0ed0ccb. The final revision's RTL is the patch
+eco/final.patch on the frozen sources.
 
-The design is **not signed off**. Every miss stands in signoff/pending with
-its figure. The top's hold, slew and clock-slew misses are what the route
-repair stages (repair_shift, repair_func) address. The shift-mode stage ran
-once in r09 (0 routing violations, shift hold +42.8 ps at SS and +17.7 ps
-at FF in the flow's own timing), and the functional stage has not run. The
-IR drop misses at both levels need a changed grid. The final revision is
-not built.
+The design is **not signed off**, and release 1.0 is not named. Every miss
+stands in signoff/pending with its figure and cause. This session's runs
+changed the flow in these places, each with its run record:
+
+- r10: every SRAM gets a clock buffer of its own, ahead of the registers
+  that drive it. The slice's hold buffers fell by a fifth, and its clock
+  slew from 56 to 17 ps.
+- r11: the flow's shift-mode sessions and flat timing time the registers
+  behind clock gates, which OpenSTA left untimed while sign-off timed them.
+- r12: the slice's banks have M5 straps of their own, and the slice's
+  supply pins are split where the top's straps land. The slice's IR drop
+  passes.
+- r13: the top's clock leaves are pulled to their registers and
+  strengthened in the clock tree stage; the slice's ECO repairs slew and
+  setup on the routed wires.
+- r14: make signoff builds and signs off both revisions, side by side
+  where they do not depend on each other.
+- r15: the final revision's specification, RTL patch, model, cases and
+  testbench, its sign-off configurations, the hand-off views and the
+  revisions' identity check. Its slice has been built through the clock
+  tree, not routed, and is not signed off.
 
 ## Tools
 
@@ -73,7 +79,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make place` | both levels from RTL through placement, into build/ |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases/ |
 | `signoff run signoff/tce_slice.toml` | sign-off of the slice (run the slice first, then the top) |
-| `make signoff` | every level from an empty build folder to GDS, sign-off of each level, then the project's checks (about four hours) |
+| `make signoff` | both revisions of every level from an empty build folder to GDS, sign-off of each level, the project's checks on each revision, the hand-off and the revisions' identity check (about five hours, estimated) |
+| `make final-sources` | the final revision's sources, the frozen ones with eco/final.patch applied, in build/final/src |
+| `make handoff`, `make check-revision-identity` | the hand-off views of both revisions in build/handoff, and the check that their outlines and pin lists are identical |
 | `make check-scan-shift`, `check-flat-timing`, `check-slvt`, `check-utilization`, `check-channels`, `check-slice-pins`, `check-ir-sum` | the project's own checks on the finished layouts, each with a `test-` target that runs its bad input |
 
 build/ should be a link to a folder outside the checkout (for example under
