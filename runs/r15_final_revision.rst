@@ -25,6 +25,9 @@ bias addresses swapped, the decoder not waiting for the drain) were each caught 
 The base runs on the final RTL fail against the base's expected files from the first output beat, because
 every base case shifts and the base rounds toward minus infinity.
 
+The four-state reset check (``make check-reset-x RESET_X_ROOT=build/final/src``)
+passes on the patched RTL at both levels (509 signals of the top).
+
 Trial synthesis of the slice, in the flow's synthesis script:
 
 .. list-table::
