@@ -148,8 +148,9 @@ has been run, and results are entered there as the runs are made.
      - The decoder holds a slice register write until every earlier row has
        drained, and a layer configuration until all earlier output has left
        the interleaver.
-     - ordering run, and later the final revision's bias case
-     - ordering run passes; final revision not built yet
+     - ordering run; final_bias and final_passes runs of the final revision
+     - ordering run passes; final_bias and final_passes pass on the final
+       revision's RTL (r15), whose layout is not finished
    * - S2
      - With either reset pin asserting both domains, core_rst_n drops
        s_axis_tready and m_axis_tvalid between fab_clk edges and withdraws an
