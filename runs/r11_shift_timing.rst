@@ -75,5 +75,6 @@ between a gated and an ungated register, or between registers of different
 gates, whose clocks differ by the gate and its branch. The chains are
 stitched by location only. Stitching each chain's registers in the order of
 their clock branches, with one link per change of branch, is the next step
-for the top's instance count. Sign-off of the r10 top did not run, so the
-hold paths of r09 are not shown closed yet.
+for the top's instance count. The r10 top, routed without its repair stages, misses hold at FF by
+-3.8 ps at one endpoint (captured[40] to the output FIFO's
+g_entry[0].word[123]/SI, both modes), against r09's -5.1 ps at 11.

@@ -102,11 +102,18 @@ Figure          r09            estimate       r10 sign-off
 =============== ============== ============== ==============
 Slice VDD       1.103%         0.884%         0.898%
 Slice VSS       1.068%         0.845%         0.881%
-Top VDD         3.520%         2.954%         1.018% (estimate)
-Top VSS         3.30%          2.824%         0.784% (estimate)
+Top VDD         3.520%         2.954%         1.206%
+Top VSS         3.30%          2.824%         0.850%
 =============== ============== ============== ==============
 
-The r10 top was not signed off. Its figures are estimates: the sign-off's
+The r10 top's figures are sign-off's, from a run of its timing, power and
+IR checks on the routed top (both rails pass the 2.0% share, and
+check-ir-sum passes at 2.10% VDD and 1.73% VSS)::
+
+   drop/VDD pass 1.2059 % (at most 2), 8.44 mV at clkbuf_macro_u_core_u_tile_buffer_u_bank2_u_macro (197.64, 2.43)
+   drop/VSS pass 0.84971 % (at most 2), 5.95 mV at clkbuf_macro_u_core_u_interleaver_u_buffer0_u_macro (152.28, 136.08)
+
+Before it, an estimate was made with the sign-off's
 own analysis (layer resistances, bump boxes, the slices' 738 pin shapes per
 rail) re-run in OpenROAD on the r10 top's global-route database, with r09's
 instance powers (slices and SRAMs by name, 17,192 renamed top cells at the
@@ -131,9 +138,9 @@ M6 (pins)  0.143                    0.117
 Total      1.752 (0.250%)           1.660 (0.237%)
 ========== ======================== ========================
 
-M8 carried 14.0 mV of r09's path and carries 0.6 mV now. With the slice's
-signed-off drop the sum is 1.92% on VDD and 1.67% on VSS (estimate), within
-the 3% per rail.
+M8 carried 14.0 mV of r09's path and carries 0.6 mV in the estimate. The
+estimate (1.018% and 0.784%) read lower than sign-off, which takes the
+power from the routed top's own workload run.
 
 The estimate column is the grid variant alone on the r09 layouts, before
 the slice's pins were split. The slice's worst point is now the clock

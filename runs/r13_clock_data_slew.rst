@@ -60,16 +60,16 @@ Results
      - 306 ps at FF, 0 pins over
    * - top clock-pin slew at TT (sign-off)
      - 77.3 ps at 15 pins
-     - not measured
-   * - top data slew
-     - 365 ps at 1 pin (sign-off)
-     - 331 ps at 2 pins (global route estimate)
+     - 57.9 ps, passes
+   * - top data slew (sign-off)
+     - 365 ps at 1 pin
+     - 343.8 ps at 4 pins (place3896/A), routed without the repair stages
 
 Open
 ----
 
-The r10 top had not finished its detailed route when the session ended, so
-its clock and data slew were not signed off. The scan port wires need a
+The r10 top was routed without its route repair stages and signed off for
+timing, power and IR only. The scan port wires need a
 path with room for buffers: the channel between the upper and lower
 western slices (7.56 um) has rows, and a buffer at each of its ends, placed
 by script before the wires are repaired, would keep every unbuffered span

@@ -148,12 +148,12 @@ the record of the run that shows it.
    * - r10
      - 59f446f (to the shift stage), 17441ac (global route)
      - tce_top
-     - detailed route, not finished
-     - +4.7 (global route)
+     - GDS, sign-off of timing, power and IR
+     - +21.0
      - 0
-     - +10.1 (FF, global route)
+     - -3.8 (FF)
      - 0
-     - -
+     - 0
      - 71,384
      - r11_shift_timing.rst, r13_clock_data_slew.rst
    * - r15

@@ -8,7 +8,7 @@ ASAP7 at 1.06 GHz as a top level (tce_top) with four hardened copies of one
 phase slice (tce_slice), 42 SRAM macros in all, with 128-bit AXI4-Stream
 input and output on an 800 MHz fabric clock.
 
-![tce_top, final layout of r09: four slices around the spine](runs/tce_top_final.png)
+![tce_top, routed layout of r10: four slices around the spine](runs/tce_top_final.png)
 
 ## Targets and results
 
@@ -16,26 +16,28 @@ Figures come from run r10 (runs/runs.rst), a build of this session in a
 working build folder, stage by stage, with the flow of the commits that
 its records name. It is not a `make signoff` from a clean checkout: the
 last such run is r09 (runs/r09_make_signoff.rst), whose figures stand in
-the right-hand column. Timing is at SS with 5% OCV, 10% on the
+the left-hand column. The top was routed without its two route repair
+stages and signed off for timing, power and IR drop only
+(`signoff run --only timing,power,ir`), so its verdict is partial. Timing is at SS with 5% OCV, 10% on the
 typical-only SRAM views and the locked uncertainty. Figures that rest on
 the typical-only SRAM views (IR drop, power, SRAM paths) are estimates.
 
 | Target | Limit | r09 | r10 |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | FAIL (ir) | SIGNOFF PASS (28 passed) |
-| sign-off, top | SIGNOFF PASS | FAIL (rtl, ir, slack, clocks, electrical, levels) | not run: the top was in its detailed route at the end of the session |
+| sign-off, top | SIGNOFF PASS | FAIL (rtl, ir, slack, clocks, electrical, levels) | not signed off: timing, power and IR run on the routed top (r10); ir and clocks pass, hold and slew fail (below) |
 | core_clk 943 ps, slice | setup and hold slack at least 0 at SS, TT and FF | +2.3 ps, hold +6.6 ps (FF) | +7.1 ps, hold +3.6 ps (FF) |
-| core_clk and fab_clk, top | setup and hold slack at least 0 | +3.7 ps; hold -5.1 ps (FF) | +4.7 ps, hold +10.1 ps (FF), global route estimate |
-| clock-pin slew at TT | at most 60 ps | slice 56.0 ps, top 77.3 ps | slice 17.2 ps, top not measured |
-| data slew | at most 320 ps | top 365 ps at 1 pin | slice 306 ps (FF), top 331 ps at 2 pins (global route estimate) |
+| core_clk and fab_clk, top | setup and hold slack at least 0 | +3.7 ps; hold -5.1 ps (FF) | +21.0 ps; hold -3.8 ps (FF, 1 endpoint) |
+| clock-pin slew at TT | at most 60 ps | slice 56.0 ps, top 77.3 ps | slice 17.2 ps, top 57.9 ps |
+| data slew | at most 320 ps | top 365 ps at 1 pin | slice 306 ps (FF), top 343.8 ps at 4 pins |
 | static IR drop, slice share | at most 1.0% | 1.103% VDD, 1.068% VSS | 0.898% VDD, 0.881% VSS |
-| static IR drop, top share | at most 2.0% | 3.52% VDD, 3.30% VSS | 1.018% VDD, 0.784% VSS (estimate on the global route, r12) |
-| summed IR drop | at most 3% per rail | 4.62% VDD, 4.37% VSS | 1.92% VDD, 1.67% VSS (estimate) |
-| DRC and LVS | no violation | both levels pass | slice passes; top not run |
+| static IR drop, top share | at most 2.0% | 3.52% VDD, 3.30% VSS | 1.206% VDD, 0.850% VSS (estimate) |
+| summed IR drop | at most 3% per rail | 4.62% VDD, 4.37% VSS | 2.10% VDD, 1.73% VSS (check-ir-sum, estimate) |
+| DRC and LVS | no violation | both levels pass | slice passes; top not run in r10 |
 | throughput (bench_pixel_pass_cycles) | at most 16.8 | 16.37 | 16.37 |
 | slice utilization at the end | 51% x 1.08 = 55.1% of core less macros | 61.4% (75.6% sign-off) | 60.3% (74.9% sign-off) |
 | hold buffers, slice | | 5,289 | 4,208 |
-| instances | about 124,000 | 4 x 28,770 + 29,246 = 144,326 | 4 x 27,740 + 33,559 = 144,519 (top at global route) |
+| instances | about 124,000 | 4 x 28,770 + 29,246 = 144,326 | 4 x 27,740 + 33,559 = 144,519 |
 
 ## What is closed and what is open
 
