@@ -29,25 +29,46 @@ cat "$STEP_LOG_DIR/slice-build.out" "$STEP_LOG_DIR/slice-final-build.out" | tee 
 # The top reads only the base slice's views and GDS, which the slices' sign-off leaves alone.
 background slice-signoff 120 signoff run signoff/tce_slice.toml --record
 background slice-final-signoff 120 signoff run signoff/tce_slice_final.toml --record
-$step top-build 180 $make finish-tce_top | tee -a "$summary"
+$step top-build 300 $make finish-tce_top | tee -a "$summary"
 $step top-final-build 20 $make final-tce_top | tee -a "$summary"
-
-# Sign off both tops side by side
-background top-signoff 150 signoff run signoff/tce_top.toml --record
-background top-final-signoff 150 signoff run signoff/tce_top_final.toml --record
 wait
-for name in slice-signoff slice-final-signoff top-signoff top-final-signoff; do
+for name in slice-signoff slice-final-signoff; do
   tee -a "$summary" < "$STEP_LOG_DIR/$name.out"
 done
 
-# Project checks on the finished layouts, then the hand-off and the revisions' identity
-for check in $($make -s print-signoff-checks) handoff check-revision-identity test-check-revision-identity; do
+# Sign off both tops side by side
+background top-signoff 200 signoff run signoff/tce_top.toml --record
+background top-final-signoff 200 signoff run signoff/tce_top_final.toml --record
+
+# Meanwhile the project checks that read only the finished layouts, on each revision
+# The final revision's top is the base's layout with the final slices.
+final="SLICE_LEVEL=tce_slice_final TOP_SIGNOFF=tce_top_final RESET_X_ROOT=build/final/src"
+layout_checks=""
+signoff_checks=""
+for check in $($make -s print-signoff-checks); do
+  case $check in
+    *flat-timing|*ir-sum) signoff_checks="$signoff_checks $check" ;;
+    *) layout_checks="$layout_checks $check" ;;
+  esac
+done
+for check in $layout_checks; do
   $step "$check" 60 $make "$check" | tee -a "$summary"
 done
+for check in $layout_checks; do
+  case $check in
+    check-*) $step "final-$check" 60 $make $final "$check" | tee -a "$summary" ;;
+  esac
+done
 
-# The same checks on the final revision, whose top is the base's layout with the final slices
-final="SLICE_LEVEL=tce_slice_final TOP_SIGNOFF=tce_top_final RESET_X_ROOT=build/final/src"
-for check in $($make -s print-signoff-checks); do
+# Then the checks that read the sign-off's parasitics and reports, the hand-off and the revisions' identity
+wait
+for name in top-signoff top-final-signoff; do
+  tee -a "$summary" < "$STEP_LOG_DIR/$name.out"
+done
+for check in $signoff_checks handoff check-revision-identity test-check-revision-identity; do
+  $step "$check" 60 $make "$check" | tee -a "$summary"
+done
+for check in $signoff_checks; do
   case $check in
     check-*) $step "final-$check" 60 $make $final "$check" | tee -a "$summary" ;;
   esac

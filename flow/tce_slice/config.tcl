@@ -67,10 +67,11 @@ set clock_buffer_strong BUFx16f_ASAP7_75t_$primary_vt
 # The SRAM inputs need 50 ps of hold (55 ps with the derate of the typical-only views) plus the 8 ps
 # uncertainty, against about 30 ps of clock-to-output at FF from a register beside them. A lead of 25 ps
 # leaves about 10 ps to the data path, and costs about 45 ps of setup at SS on register-to-SRAM paths.
-# The banks' write data closes the accumulate loop from the bypass registers, the slice's longest path,
-# so they take less: at 34 ps the tree stage read -205 ps of setup before repair.
+# The banks take the same bounds: with a 15 ps target for them, the final revision's tree stage
+# inserted 2,636 hold buffers and read -28.9 ps of setup after repair, and with 25 ps 288 and -6.5 ps
+# (r15). Repair on the routed wires takes what remains of setup.
 set macro_clock_lead {
-  fakeregfile_128x64 {5 15 25}
+  fakeregfile_128x64 {10 25 40}
   fakeram7_64x256 {10 25 40}
 }
 # A leaf buffer is kept within this distance of its registers' centre, in um

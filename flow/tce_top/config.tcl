@@ -108,7 +108,9 @@ set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_slew_margin 20
 
 # Detailed route
-set route_threads 8
+# The slices' sign-off has ended by the time the top reaches detailed routing, so the router takes
+# most of the machine's 15 cores.
+set route_threads 12
 
 # Repair on the routed layout
 # Hold margins by mode, in ps, as in the tree and shift stages.
