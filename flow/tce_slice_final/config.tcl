@@ -9,7 +9,3 @@ source flow/tce_slice/config.tcl
 # the base has them.
 set frozen_core {108.432 95.310}
 
-# Global route
-# The final revision fills the base's core, and its first global route overflowed 77 gcells at the corner
-# between the weight SRAM and bank 0, one track each. The detailed router is left to clear them.
-set route_overflow_max 100
