@@ -20,16 +20,19 @@ background() {
 # Build both revisions of the slice side by side
 # The final revision is placed into the base's core, which its settings carry, so it needs nothing of
 # the base's build until its sign-off compares the two.
-background slice-build 150 $make eco-tce_slice views-tce_slice
-background slice-final-build 150 $make final-sources eco-tce_slice_final views-tce_slice_final
-wait
-cat "$STEP_LOG_DIR/slice-build.out" "$STEP_LOG_DIR/slice-final-build.out" | tee -a "$summary"
+background slice-final-build 180 $make final-sources eco-tce_slice_final views-tce_slice_final
+final_build=$!
+$step slice-build 150 $make eco-tce_slice views-tce_slice | tee -a "$summary"
 
-# Sign off both slices while the top is built
-# The top reads only the base slice's views and GDS, which the slices' sign-off leaves alone.
+# Sign off the base slice while the top is built
+# The top reads only the base slice's views and GDS, which the slice's sign-off leaves alone.
 background slice-signoff 120 signoff run signoff/tce_slice.toml --record
-background slice-final-signoff 120 signoff run signoff/tce_slice_final.toml --record
 $step top-build 300 $make finish-tce_top | tee -a "$summary"
+
+# Sign off the final slice, and stream the final top, once the final slice is built
+wait "$final_build"
+tee -a "$summary" < "$STEP_LOG_DIR/slice-final-build.out"
+background slice-final-signoff 120 signoff run signoff/tce_slice_final.toml --record
 $step top-final-build 20 $make final-tce_top | tee -a "$summary"
 wait
 for name in slice-signoff slice-final-signoff; do

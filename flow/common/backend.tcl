@@ -147,11 +147,11 @@ proc register_clock_arrival {pins corner} {
 # Clock each macro from a buffer of its own, ahead of its registers
 # The buffer sits at the macro's clock pins, so the leaves keep light loads. Its feed starts at the input of the
 # buffer that drives the nearest register leaf and climbs the tree one buffer at a time, as long as that brings
-# the macro's lead at FF closer to its master's entry in macro_clock_lead. The lead is taken over the mean
-# arrival of the registers that drive the macro's inputs, which for the weight SRAM sit behind a clock gate and
-# are clocked earlier than any leaf nearby, and it is measured with the buffers legalized, since a buffer
-# moved off the macro's edge adds wire. The lead gives the SRAM inputs their hold time, which buffers in the
-# data paths would otherwise give.
+# the macro's lead at FF closer to its master's entry in macro_clock_lead. The lead gives the SRAM inputs their
+# hold time, which buffers in the data paths would otherwise give. macro_clock_reference names the registers
+# that the lead is taken over: "leaf", the registers of that nearest leaf, or "drivers", the registers that
+# drive the macro's inputs, with the buffers legalized first, since a buffer moved off the macro's edge adds
+# wire.
 proc clock_macros_ahead {entries sinks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_buffer]
@@ -184,31 +184,42 @@ proc clock_macros_ahead {entries sinks} {
       }
     }
     set feed $root
+    set registers {}
     if {$leaf_driver ne ""} {
       set feed [[$leaf_driver findITerm A] getNet]
-    }
-
-    # Find the registers that drive the macro's inputs
-    set inputs {}
-    foreach other [$macro getITerms] {
-      if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-        lappend inputs [sta_pin $other]
-      }
-    }
-    set registers {}
-    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-      set db_pin [sta::sta_to_db_pin $start]
-      if {$db_pin eq "NULL" || $db_pin eq "" || [[$db_pin getInst] isBlock]} {
-        continue
-      }
-      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $start]] {
-        if {[get_property $clock_pin is_register_clock]} {
-          lappend registers $clock_pin
+      if {$::macro_clock_reference eq "leaf"} {
+        foreach other [[[$leaf_driver findITerm Y] getNet] getITerms] {
+          if {[$other isInputSignal]} {
+            lappend registers [sta_pin $other]
+          }
         }
       }
     }
-    if {![llength $registers]} {
-      error "no register drives [$macro getName]"
+
+    # Find the registers that drive the macro's inputs
+    if {$::macro_clock_reference eq "drivers"} {
+      set inputs {}
+      foreach other [$macro getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend inputs [sta_pin $other]
+        }
+      }
+      foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        set db_pin [sta::sta_to_db_pin $start]
+        if {$db_pin eq "NULL" || $db_pin eq "" || [[$db_pin getInst] isBlock]} {
+          continue
+        }
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $start]] {
+          if {[get_property $clock_pin is_register_clock]} {
+            lappend registers $clock_pin
+          }
+        }
+      }
+      if {![llength $registers]} {
+        error "no register drives [$macro getName]"
+      }
+    } elseif {$::macro_clock_reference ne "leaf"} {
+      error "macro_clock_reference is $::macro_clock_reference, not leaf or drivers"
     }
 
     # Place the buffer at the pins
@@ -223,9 +234,11 @@ proc clock_macros_ahead {entries sinks} {
     dict set macros $name [dict create buffer $buffer pin [sta_pin $iterm] registers $registers \
       feeds [list $feed] lead {} done [expr {$leaf_driver eq ""}] \
       bounds [dict get $::macro_clock_lead [[$macro getMaster] getName]]]
-    puts "Clock tree: [$macro getName] is driven by [llength $registers] registers"
+    puts "Clock tree: [$macro getName] is timed against [llength $registers] registers"
   }
-  detailed_placement
+  if {$::macro_clock_reference eq "drivers"} {
+    detailed_placement
+  }
 
   # Climb the tree while the lead falls short
   while {1} {
@@ -280,7 +293,9 @@ proc clock_macros_ahead {entries sinks} {
         set best $distance
       }
     }
-    if {$best == inf} {
+    if {$best == inf && $::macro_clock_reference eq "leaf"} {
+      set chosen [expr {[llength $leads] - 1}]
+    } elseif {$best == inf} {
       for {set index 0} {$index < [llength $leads]} {incr index} {
         set distance [expr {abs([lindex $leads $index] - $lead_target)}]
         if {$distance < $best} {
@@ -295,8 +310,8 @@ proc clock_macros_ahead {entries sinks} {
       $input disconnect
       $input connect $feed
     }
-    puts [format "Clock tree: %s fed from %s, %.1f ps ahead of its registers at FF (tried %s)" \
-      [[dict get $macro buffer] getName] [$feed getName] [lindex $leads $chosen] \
+    puts [format "Clock tree: %s fed from %s, %.1f ps ahead of its %s registers at FF (tried %s)" \
+      [[dict get $macro buffer] getName] [$feed getName] [lindex $leads $chosen] $::macro_clock_reference \
       [join [lmap lead $leads {format %.1f $lead}] {, }]]
   }
   estimate_parasitics -placement

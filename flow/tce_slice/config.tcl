@@ -63,13 +63,14 @@ set place_density 0.60
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 set clock_buffer_strong BUFx16f_ASAP7_75t_$primary_vt
-# SRAM clock lead over the registers that drive each SRAM, at FF, in ps: least, target, most
+# SRAM clock lead over the registers of the nearest leaf, at FF, in ps: least, target, most
 # The SRAM inputs need 50 ps of hold (55 ps with the derate of the typical-only views) plus the 8 ps
 # uncertainty, against about 30 ps of clock-to-output at FF from a register beside them. A lead of 25 ps
 # leaves about 10 ps to the data path, and costs about 45 ps of setup at SS on register-to-SRAM paths.
-# The banks take the same bounds: with a 15 ps target for them, the final revision's tree stage
-# inserted 2,636 hold buffers and read -28.9 ps of setup after repair, and with 25 ps 288 and -6.5 ps
-# (r15). Repair on the routed wires takes what remains of setup.
+# Taken over the registers that drive each SRAM instead, the lead left 4,702 hold buffers after the tree
+# stage and 84 overflowing gcells at the weight SRAM's corner (r16), against 4,208 hold buffers in the end
+# and a global route within 10 overflows over the nearest leaf (r10).
+set macro_clock_reference leaf
 set macro_clock_lead {
   fakeregfile_128x64 {10 25 40}
   fakeram7_64x256 {10 25 40}
@@ -89,9 +90,8 @@ set hold_buffer_percent 40
 # M2 carries the supply rails and most pin access, and M3 the escapes from M2, so both keep more room for the
 # detailed router. M4 to M6 lose their tracks under the straps and macro pins to the grid already.
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
-# With the banks' 25 ps clock lead, the first global route overflowed 84 gcells, one track each, in the corner
-# between the weight SRAM and bank 0 (x 33 to 47 um, y 57 to 72 um), where the weight word's high half meets
-# the bank taps. The detailed router is left to clear them.
+# The final revision's first global route overflowed 67 gcells, one track each, at the corner between the
+# weight SRAM and bank 0 (r15). The detailed router is left to clear them.
 set route_overflow_max 100
 
 # Detailed route

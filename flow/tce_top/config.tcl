@@ -81,6 +81,7 @@ set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 # The SRAM inputs need 50 ps of hold (55 ps with the derate of the typical-only views) plus the 8 ps
 # uncertainty, against about 30 ps of clock-to-output at FF from a register beside them. A lead of 25 ps
 # leaves about 10 ps to the data path, and costs about 45 ps of setup at SS on register-to-SRAM paths.
+set macro_clock_reference drivers
 set macro_clock_lead {
   fakeram_256x128 {10 25 40}
   fakeram_256x64 {10 25 40}
