@@ -130,13 +130,11 @@ def main():
 
     header = ["Mode", "Corner", "Clock", "Setup WNS (ps)", "Setup TNS (ps)", "Setup endpoints",
               "Hold WNS (ps)", "Hold TNS (ps)", "Hold endpoints"]
-    print(".. list-table::")
-    print("   :header-rows: 1")
+    print(".. csv-table::")
+    print("   :header: " + ", ".join(f'"{cell}"' for cell in header))
     print()
-    for cells in [header] + lines:
-        print(f"   * - {cells[0]}")
-        for cell in cells[1:]:
-            print(f"     - {cell}")
+    for cells in lines:
+        print("   " + ", ".join(f'"{cell}"' for cell in cells))
     print()
     print(f"Sign-off verdict {json.loads(report.read_text())['verdict']}, "
           f"utilisation_pct {figures.get('utilisation_pct', float('nan')):.1f}, "

@@ -151,13 +151,39 @@ proc run {} {
   }
   # Count the endpoints that nothing times
   set text [captured check_setup -unconstrained_endpoints -verbose]
-  set untimed 0
-  regexp {There are (\d+) unconstrained endpoints} $text -> untimed
-  say "unconstrained endpoints: $untimed"
-  if {$untimed > 0} {
+  set reported 0
+  regexp {There are (\d+) unconstrained endpoints} $text -> reported
+  set untimed {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend untimed $pin
+    }
+  }
+  if {[llength $untimed] != $reported} {
+    fail "check_setup counted $reported unconstrained endpoints but listed [llength $untimed]"
+  }
+  say "unconstrained endpoints: $reported"
+
+  # Leave out the chains' scan inputs in the functional mode
+  # scan_en is held at 0 there, which turns off the scan flops' SI checks, and the shift mode times those pins.
+  if {$mode eq "func"} {
+    set scan_inputs {}
+    set others {}
+    foreach name $untimed {
+      set enable [get_pins -quiet [string map {[ \\[ ] \\]} [regsub {/SI$} $name /SE]]]
+      if {[string match */SI $name] && [llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"} {
+        lappend scan_inputs $name
+      } else {
+        lappend others $name
+      }
+    }
+    set untimed $others
+    say "scan inputs untimed while their scan enable is 0: [llength $scan_inputs]"
+  }
+  if {[llength $untimed] > 0} {
     set failed 1
-    puts [join [lrange [split $text "\n"] 0 20] "\n"]
-    say "FAIL $untimed endpoints are not timed"
+    puts [join [lrange $untimed 0 20] "\n"]
+    say "FAIL [llength $untimed] endpoints are not timed"
   }
   if {$missing > 0} {
     set failed 1
