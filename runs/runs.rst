@@ -167,3 +167,47 @@ the record of the run that shows it.
      - -
      - 10,779
      - r15_final_revision.rst
+   * - r16
+     - 53a25d7 (clean checkout)
+     - tce_slice
+     - GDS, sign-off (SIGNOFF PASS), identical to r10
+     - +7.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 10,779
+     - r16_clean_runs.rst
+   * - r16
+     - 53a25d7 (clean checkout)
+     - tce_slice_final
+     - global route repairs, stopped
+     - -49.2 (first global route)
+     - -1,819
+     - -84.5 (FF, first global route)
+     - 67
+     - -
+     - 10,779
+     - r16_clean_runs.rst, closure_final.rst
+   * - r16
+     - 53a25d7 (clean checkout)
+     - tce_top
+     - route repair, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 71,384
+     - r16_clean_runs.rst
+   * - r18
+     - 59f446f, 17441ac (r10 to routing), 53a25d7 (route repairs)
+     - tce_top
+     - GDS, sign-off
+     - +22.3 (flow)
+     - 0
+     - +14.5 (FF, flow)
+     - 0
+     - 0
+     - 71,384
+     - r18_top_route_repair.rst

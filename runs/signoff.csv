@@ -13,16 +13,16 @@ tce_slice,synth_cells,21668
 tce_slice,timed_endpoints,15668
 tce_slice,wire_length_um,201477
 tce_top,bench_pixel_pass_cycles,16.37
-tce_top,cell_area_um2,4328.15
+tce_top,cell_area_um2,4660.41
 tce_top,core_area_um2,70195.7
 tce_top,die_area_um2,71383.7
 tce_top,excepted_endpoints,1416
 tce_top,exceptions,34
-tce_top,hold_slack_ns,-0.005093
+tce_top,hold_slack_ns,0.014465
 tce_top,max_delays_ns,2.829
 tce_top,period_ns,0.943
-tce_top,power_mw,401.236
-tce_top,setup_slack_ns,0.003735
-tce_top,synth_cells,20730
+tce_top,power_mw,400.923
+tce_top,setup_slack_ns,0.020479
+tce_top,synth_cells,20727
 tce_top,timed_endpoints,27004
-tce_top,wire_length_um,293212
+tce_top,wire_length_um,287448
