@@ -42,8 +42,8 @@ estimate_parasitics -global_routing
 if {$stage eq "finish"} {
   set edits {
     "set cell_gds {}" "set cell_gds $block_gds"
-    "load_backend_stage route\n" "load_backend_stage repair_func\n"
-    "$build_dir/route.spef" "$build_dir/repair_func.spef"
+    "load_backend_stage route\n" "load_backend_stage repair\n"
+    "$build_dir/route.spef" "$build_dir/repair.spef"
   }
 }
 

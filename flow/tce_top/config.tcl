@@ -114,8 +114,8 @@ set route_slew_margin 20
 set route_threads 12
 
 # Repair on the routed layout
-# Hold margins by mode, in ps, as in the tree and shift stages.
-set route_hold_margin {shift 20 func 10}
+# One repair serves both modes, so it takes the shift stage's hold margin, in ps.
+set route_hold_margin 20
 set clock_buffer_strong BUFx16f_ASAP7_75t_$primary_vt
 set route_clock_slew_ss 70
 

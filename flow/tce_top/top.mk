@@ -16,7 +16,7 @@ tce_top_rtl := rtl/common/tce_clock_gate.sv rtl/common/tce_reset_sync.sv rtl/com
 tce_top_block_views := $(BUILD)/tce_slice/tce_slice.lef \
   $(foreach corner,slow typical fast,$(BUILD)/tce_slice/tce_slice_$(corner).lib)
 tce_top_block_gds := $(BUILD)/tce_slice/eco.gds
-$(foreach stage,synth floorplan place_global place cts cts_shift global_route route repair_shift repair_func final,$(BUILD)/tce_top/$(stage).hash): \
+$(foreach stage,synth floorplan place_global place cts cts_shift global_route route repair final,$(BUILD)/tce_top/$(stage).hash): \
   $(tce_top_block_views)
 
 # Back end with the slices
@@ -36,7 +36,7 @@ $(BUILD)/tce_top/global_route.hash: FORCE
 $(BUILD)/tce_top/route.hash: FORCE
 	$(call stamp,flow/common/stage_blocks.tcl flow/common/detail_route.tcl $(tce_top_backend))
 
-$(BUILD)/tce_top/repair_shift.hash $(BUILD)/tce_top/repair_func.hash: FORCE
+$(BUILD)/tce_top/repair.hash: FORCE
 	$(call stamp,flow/common/route_repair.tcl $(tce_top_backend))
 
 $(BUILD)/tce_top/final.hash: $(tce_top_block_gds) FORCE
@@ -55,14 +55,11 @@ $(BUILD)/tce_top/global_route.odb: $(BUILD)/tce_top/cts_shift.odb $(BUILD)/tce_t
 $(BUILD)/tce_top/route.odb: $(BUILD)/tce_top/global_route.odb $(BUILD)/tce_top/route.hash
 	$(call stage,tce_top,detail_route,STAGE=detail_route $(OPENROAD) flow/common/stage_blocks.tcl)
 
-# Timing repair on the routed layout, in shift mode and then in the functional mode
-$(BUILD)/tce_top/repair_shift.odb: $(BUILD)/tce_top/route.odb $(BUILD)/tce_top/repair_shift.hash
-	$(call stage,tce_top,repair_shift,FLOW_MODE=shift $(OPENROAD) flow/common/route_repair.tcl)
+# Timing repair on the routed layout, in both modes in one session
+$(BUILD)/tce_top/repair.odb: $(BUILD)/tce_top/route.odb $(BUILD)/tce_top/repair.hash
+	$(call stage,tce_top,repair,$(OPENROAD) flow/common/route_repair.tcl)
 
-$(BUILD)/tce_top/repair_func.odb: $(BUILD)/tce_top/repair_shift.odb $(BUILD)/tce_top/repair_func.hash
-	$(call stage,tce_top,repair_func,FLOW_MODE=func $(OPENROAD) flow/common/route_repair.tcl)
-
-$(BUILD)/tce_top/final.gds: $(BUILD)/tce_top/repair_func.odb $(BUILD)/tce_top/final.hash
+$(BUILD)/tce_top/final.gds: $(BUILD)/tce_top/repair.odb $(BUILD)/tce_top/final.hash
 	$(call stage,tce_top,finish,STAGE=finish KLAYOUT="$(KLAYOUT)" $(OPENROAD) flow/common/stage_blocks.tcl)
 
 # Pin edges and order
