@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/tce_top/synth.v"
-odb = "build/tce_top/final.odb"
+odb = "build/tce_top_final/final.odb"
 gds = "build/tce_top_final/final.gds"
 
 [[macro]]
@@ -83,7 +83,7 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan_en is held low in functional mode, so no slice chain samples its scan input; the ports carry data only while the chains shift"
 
-# The top's own layout is the base's, with the final slices' views and layout in place of the base's
+# The top's own layout is the base's, read with the final slice's abstract, and its GDS holds the final slices
 [frozen]
 start = "build/tce_top/final.odb"
 keep = ["netlist", "placement", "pins", "pin_order", "outline"]

@@ -49,21 +49,27 @@ $(BUILD)/final/tce_slice.json: $(FINAL_SRC)/applied eco/design.py designs/tce_sl
 	python3 eco/design.py designs/tce_slice.json $@ $(FINAL_SRC)
 
 # Final top: the base's layout with the final slices
-# The top is reused only while the final slice's abstract is the base's, byte for byte. Its GDS is streamed
-# again from the base's DEF with the final slice's layout merged in.
+# The top is reused only while the final slice's abstract is the base's, byte for byte. Its database is read
+# from the base's DEF with the final slice's abstract, and its GDS is streamed again from that DEF with the final
+# slice's layout merged in.
 .PHONY: final-tce_top
 final_cell_gds := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/tce_top_final/final.gds: $(BUILD)/tce_top/final.gds $(BUILD)/tce_slice_final/eco.gds \
+$(BUILD)/tce_top_final/final.gds: $(BUILD)/tce_top/final.gds $(BUILD)/tce_slice_final/eco.gds flow/common/final_top.tcl \
   $(BUILD)/tce_slice_final/tce_slice.lef $(BUILD)/tce_slice/tce_slice.lef
 	@mkdir -p $(@D)
 	@if ! cmp -s $(BUILD)/tce_slice/tce_slice.lef $(BUILD)/tce_slice_final/tce_slice.lef; then \
 	  diff $(BUILD)/tce_slice/tce_slice.lef $(BUILD)/tce_slice_final/tce_slice.lef | head -n 20; \
 	  echo "the final slice's abstract differs from the base's, so the top can't be reused"; exit 1; \
 	fi
+	LEVEL=tce_top BUILD_DIR=$(@D) THREADS=$(THREADS) FINAL_SLICE_LEF=$(BUILD)/tce_slice_final/tce_slice.lef \
+	  BASE_DEF=$(BUILD)/tce_top/final.def $(OPENROAD) flow/common/final_top.tcl > $(@D)/database.log 2>&1 || \
+	  { tail -n 20 $(@D)/database.log; exit 1; }
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=tce_top -rd in_def=$(BUILD)/tce_top/final.def \
 	  -rd in_files="$(final_cell_gds) $(BUILD)/tce_slice_final/eco.gds" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/tce_top/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(BUILD)/tce_top_final/stream.log 2>&1 || { tail -n 20 $(BUILD)/tce_top_final/stream.log; exit 1; }
 	@echo "Saved $@"
+
+$(BUILD)/tce_top_final/final.odb: $(BUILD)/tce_top_final/final.gds ;
 
 final-tce_top: $(BUILD)/tce_top_final/final.gds final-sources

@@ -14,10 +14,9 @@ handoff_modes := func shift
 
 # Sources of each revision
 # Every file can be set on the command line, for example final_tce_top_signoff=build/signoff_final/tce_top.
-# The final top reuses the base's netlist and database, as its sign-off does, and only its GDS is streamed
-# again with the final slices merged in.
+# The final top reuses the base's netlist, as its sign-off does. Its database is the base's layout read with the
+# final slice's abstract, and its GDS is streamed again with the final slices merged in.
 final_tce_top_netlist ?= $(BUILD)/tce_top/final.v
-final_tce_top_database ?= $(BUILD)/tce_top/final.odb
 handoff_suffix_base :=
 handoff_suffix_final := _final
 handoff_layout_tce_slice := eco

@@ -1,15 +1,69 @@
 # Timing repair on the routed layout
-# Run once with FLOW_MODE=shift and then with FLOW_MODE=func, each in a session of its own because OpenSTA adds
-# one SDC to another. Each run edits the routed database, routes the changed nets again and extracts.
 source flow/common/blocks.tcl
-set stage repair_$flow_mode
-set start_stage [dict get {shift route func repair_shift} $flow_mode]
-load_backend_stage $start_stage
-set block [ord::get_db_block]
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/$start_stage.spef
+set stage repair
+set start_stage route
+
+# Read the libraries into the scenes of both modes
+# The functional mode keeps the corner names ss and ff, and the shift mode gets shift_ss and shift_ff with
+# the same views. A mode is named before the corners are read, since the first named mode would otherwise
+# replace the default one and leave its scenes behind.
+set_mode func
+read_corner_libraries
+set memory_libs {}
+foreach lib $macro_libs {
+  if {$lib ni $block_libs} {
+    lappend memory_libs $lib
+  }
 }
-report_corner_slack ${stage}_start
+set_mode shift
+define_scene shift_ss -mode shift -liberty [concat $slow_libs $memory_libs [dict get $block_corner_libs slow]]
+define_scene shift_ff -mode shift \
+  -liberty [concat [dict get $corner_libs fast] $memory_libs [dict get $block_corner_libs fast]]
+read_db $build_dir/$start_stage.odb
+set clock_tree_built 1
+
+# Read the functional constraints
+sta::set_cmd_scene [sta::find_scene ss]
+read_constraints [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+
+# Read the shift constraints
+# The SDCs budget the ports from the registers nearest the mean clock arrival over every scene that carries
+# a clock. The functional clock ports are held at 0 during the read, so the shift budgets come from the shift
+# scenes alone, as in a session of that mode. The list of ports with a reference pin is cleared first, because
+# those ports get their delays again in the second mode.
+set clock_sources {}
+foreach clock [all_clocks] {
+  lappend clock_sources {*}[get_property $clock sources]
+}
+set_case_analysis 0 $clock_sources
+set ::clock_arrival::referenced {}
+sta::set_cmd_scene [sta::find_scene shift_ss]
+read_constraints [dict get $sdc_files shift]
+set_propagated_clock [all_clocks]
+sta::set_cmd_scene [sta::find_scene ss]
+unset_case_analysis $clock_sources
+
+# Set up the layout and read the extraction into every scene
+set_layout_rc
+set_dont_use $dont_use_layout
+set block [ord::get_db_block]
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build_dir/$start_stage.spef
+}
+
+# Setup and hold in every scene, in ps
+proc report_scene_slack {label} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    puts [format "Slack %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $name \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+report_scene_slack ${stage}_start
 
 # Clock slew at the registers, worst over the corners, in ps
 proc worst_register_clock_slew {} {
@@ -41,41 +95,28 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
+# Estimate the nets that the repair edits
+# After read_spef the resizer has no source of parasitics, so it times a net that it creates or changes as a
+# wire of no length (EST-0027), which left a 368 ps edge on a buffered scan output. With placement as the
+# source, each edited net gets a Steiner estimate and every other net keeps its extraction. The global routes
+# are no source here, because repair_design then builds its buffer trees from them and stops (RSZ-0074) on a
+# net whose route misses a pin. repair_timing sets the routed source itself while every net is still routed,
+# and then estimates its edits from their incremental global routes.
+est::set_parasitics_src placement
+
 # Strengthen the clock leaves with slow edges
-# The clock-pin slew limit is judged at the typical corner, which these sessions do not load. A leaf whose
+# The clock-pin slew limit is judged at the typical corner, which this session does not load. A leaf whose
 # registers see more than route_clock_slew_ss at SS gets the stronger buffer, which leaves its place in the tree.
-if {$flow_mode eq "func"} {
-  set strong_master [[ord::get_db] findMaster $clock_buffer_strong]
-  set strengthened {}
-  foreach pin [all_registers -clock_pins] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {[[$db_pin getInst] isBlock]} {
-      continue
-    }
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $route_clock_slew_ss} {
-      continue
-    }
-    foreach iterm [[$db_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {[[$driver getMaster] getName] eq $clock_buffer && $driver ni $strengthened} {
-      $driver swapMaster $strong_master
-      lappend strengthened $driver
-      puts [format "Repair: %s to %s for %.1f ps at %s" [$driver getName] $clock_buffer_strong $slew \
-        [get_full_name $pin]]
-    }
-  }
+strengthen_slow_clock_leaves $route_clock_slew_ss
 
-  # Repair slew and capacitance on the data wires
-  repair_design -slew_margin $route_slew_margin -verbose
-}
+# Repair slew and capacitance on the data wires
+# The margin also covers the change of the edited nets from their estimates to the detailed route.
+repair_design -slew_margin $route_slew_margin -verbose
 
-# Repair hold at both corners
-repair_timing -hold -hold_margin [dict get $route_hold_margin $flow_mode] -max_buffer_percent $hold_buffer_percent \
-  -verbose
+# Repair hold in both modes at both corners
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+report_scene_slack ${stage}_estimate
+report_check_types -max_slew -max_capacitance -violators
 
 # Find the added and resized cells
 set changed {}
@@ -88,15 +129,16 @@ foreach inst [$block getInsts] {
 puts "Repair: [llength $changed] cells added or resized"
 
 # Keep the routed layout as it is when nothing changed
-# A detailed route of the whole top takes half an hour, so it runs only for real edits.
+# A detailed route of the whole top takes over half an hour, so it runs only for real edits.
 if {![llength $changed]} {
   global_route -end_incremental
   save_stage $stage
   file copy -force $build_dir/$start_stage.spef $build_dir/$stage.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/$stage.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $build_dir/$stage.spef
   }
   report_backend_stage $stage
+  report_scene_slack $stage
   exit
 }
 
@@ -134,6 +176,7 @@ puts "Repair: rerouting [llength $touched] nets"
 global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
 
 # Route the changed nets
+# The router takes up every net of the design again, so this is the stage's one detailed route.
 set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -output_maze $build_dir/${stage}_maze.log -verbose 1
 set_thread_count $threads
@@ -159,8 +202,9 @@ save_stage $stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$stage.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/$stage.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $build_dir/$stage.spef
 }
 puts [format "Clock slew %s: %.1f ps at %s" $stage {*}[worst_register_clock_slew]]
 report_backend_stage $stage
+report_scene_slack $stage
