@@ -60,6 +60,15 @@ if {[llength $eco_clock_buffers] || [llength $eco_hold_buffers] || $eco_repair} 
   }
   global_route -start_incremental
 
+  # Estimate the nets that the edits change
+  # After read_spef the resizer has no estimate of its own and times a changed net with no wire (EST-0027). A
+  # level that names a source gets estimates for those nets, and every other net keeps its extracted wires.
+  # Note that repair_timing switches to the detailed routing source while every net is routed, so the named
+  # source holds there only once an edit has added a cell.
+  if {[info exists eco_estimate]} {
+    est::set_parasitics_src $eco_estimate
+  }
+
   # Buffer the SRAM clock pins
   # A buffer fed from the trunk takes the input of the leaf's own buffer, which saves that stage's delay for a
   # macro beside the leaf driver.
@@ -95,14 +104,42 @@ if {[llength $eco_clock_buffers] || [llength $eco_hold_buffers] || $eco_repair} 
     puts "ECO: $name ahead of [join $pins]"
   }
 
-  # Repair slew and setup on the routed wires
+  # Buffer the long wires
+  # Each entry: buffer, new net, cell, location in um, load pins
+  if {[info exists eco_wire_buffers]} {
+    foreach {name net_name cell location pins} $eco_wire_buffers {
+      set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+      if {$net ni $touched} {
+        lappend touched $net
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location -buffer_name $name \
+        -net_name $net_name
+      lappend new_cells [driver_of [lindex $pins 0]]
+      puts "ECO: $name at $location ahead of [llength $pins] pins of [$net getName]"
+    }
+  }
+
+  # Repair slew and timing on the routed wires
   if {$eco_repair} {
     set masters_before [dict create]
     foreach inst [$block getInsts] {
       dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     repair_design -slew_margin $eco_slew_margin -verbose
-    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    set setup_options {}
+    if {[info exists eco_setup_options]} {
+      set setup_options $eco_setup_options
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_options -verbose
+
+    # Repair hold at both corners
+    if {[info exists eco_hold_margin]} {
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+        -max_buffer_percent $hold_buffer_percent -verbose
+      report_corner_slack eco_repair
+    }
+
+    # Collect the added and resized cells
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
