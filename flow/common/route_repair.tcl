@@ -175,6 +175,23 @@ foreach net $touched {
 puts "Repair: rerouting [llength $touched] nets"
 global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
 
+# Clear the wires of every other signal net
+# A kept wire beside a cell that legalization placed can leave a pin with no access point, which stops the
+# router (DRT-1231 on u_output_fifo.g_entry[3].word[70]/SE, a net the repair did not touch). The router takes
+# up every net again anyway, so each net is routed from its global route.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "Repair: cleared the wires of $cleared further nets"
+
 # Route the changed nets
 # The router takes up every net of the design again, so this is the stage's one detailed route.
 set_thread_count $route_threads
