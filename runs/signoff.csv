@@ -12,30 +12,44 @@ tce_slice,setup_slack_ns,0.007127
 tce_slice,synth_cells,21668
 tce_slice,timed_endpoints,15668
 tce_slice,wire_length_um,201477
-tce_top,bench_pixel_pass_cycles,16.37
-tce_top,cell_area_um2,4660.41
-tce_top,core_area_um2,70195.7
-tce_top,die_area_um2,71383.7
-tce_top,excepted_endpoints,1416
-tce_top,exceptions,34
-tce_top,hold_slack_ns,0.014465
-tce_top,max_delays_ns,2.829
-tce_top,period_ns,0.943
-tce_top,power_mw,400.923
-tce_top,setup_slack_ns,0.020479
-tce_top,synth_cells,20727
-tce_top,timed_endpoints,27004
-tce_top,wire_length_um,287448
 tce_slice_final,bench_pixel_pass_cycles,16.37
-tce_slice_final,cell_area_um2,4093.2
+tce_slice_final,cell_area_um2,4099.53
 tce_slice_final,core_area_um2,10334.7
 tce_slice_final,die_area_um2,10779.4
 tce_slice_final,excepted_endpoints,0
 tce_slice_final,exceptions,4
-tce_slice_final,hold_slack_ns,-0.009275
+tce_slice_final,hold_slack_ns,0.007428
 tce_slice_final,period_ns,0.943
-tce_slice_final,power_mw,88.7139
-tce_slice_final,setup_slack_ns,-0.001416
+tce_slice_final,power_mw,88.729
+tce_slice_final,setup_slack_ns,0.00636
 tce_slice_final,synth_cells,22581
 tce_slice_final,timed_endpoints,16292
-tce_slice_final,wire_length_um,222603
+tce_slice_final,wire_length_um,222748
+tce_top,bench_pixel_pass_cycles,16.37
+tce_top,cell_area_um2,4668.03
+tce_top,core_area_um2,70195.7
+tce_top,die_area_um2,71383.7
+tce_top,excepted_endpoints,1416
+tce_top,exceptions,34
+tce_top,hold_slack_ns,0.00997
+tce_top,max_delays_ns,2.829
+tce_top,period_ns,0.943
+tce_top,power_mw,400.915
+tce_top,setup_slack_ns,0.015
+tce_top,synth_cells,20727
+tce_top,timed_endpoints,27004
+tce_top,wire_length_um,287710
+tce_top_final,bench_pixel_pass_cycles,16.37
+tce_top_final,cell_area_um2,4668.03
+tce_top_final,core_area_um2,70195.7
+tce_top_final,die_area_um2,71383.7
+tce_top_final,excepted_endpoints,1416
+tce_top_final,exceptions,34
+tce_top_final,hold_slack_ns,0.010195
+tce_top_final,max_delays_ns,2.829
+tce_top_final,period_ns,0.943
+tce_top_final,power_mw,404.039
+tce_top_final,setup_slack_ns,0.015
+tce_top_final,synth_cells,20727
+tce_top_final,timed_endpoints,27220
+tce_top_final,wire_length_um,287710
