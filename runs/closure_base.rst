@@ -110,9 +110,25 @@ Other figures
 The design holds 4 x 27,740 + 33,993 = 144,953 instances against the
 specification's estimate of about 124,000.
 
+The current flow (r21)
+----------------------
+
+r21 rebuilt both levels from an empty build folder with the flow as it
+now stands (one route repair stage at the top, abstracts that block the
+whole outline). Its slice is r10's byte for byte and passes sign-off. Its
+top passes setup (+15.0 ps at SS), hold (+10.0 ps at FF), clocks (slew
+57.6 ps at TT), IR drop (1.248% VDD, 0.812% VSS), DRC and LVS, and fails
+electrical at one pin (slew 337.4 ps at wire15112/A, limit 320 ps), a
+buffer of the route repair. Flat timing passes (setup +15.0 ps, hold +1.5
+ps at FF), the summed IR drop is 2.15% VDD and 1.69% VSS, and the design
+holds 4 x 27,740 + 34,092 = 145,052 instances. The r18 top above, which
+passed, came from the earlier two-stage repair and is not what the flow
+builds now.
+
 Open
 ----
 
 - The slice's utilization (60.3% against 55.1%, runs/r17_utilization.rst).
+- The top's slew at wire15112/A (r21, signoff/pending).
 - A ``make signoff`` of a clean checkout that reaches the top's sign-off
-  and the hand-off (runs/r16_clean_runs.rst).
+  and the hand-off (runs/r16_clean_runs.rst, runs/r21_final_slice_and_top_repair.rst).

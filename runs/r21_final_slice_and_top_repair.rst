@@ -2,11 +2,13 @@ r21: both revisions on one build, the final slice closed, one top repair stage
 =============================================================================
 
 This working build started from an empty build folder on a new machine,
-at 3516568 for the slices (the stages before the ECO are those of
-ad09807), and took the later commits stage by stage: 800ecbe for the
-final slice's ECO, bc29cfe and then the DRT-1231 fix for the top's repair
-stage. Every stage ran at its level's pinned thread counts. It is not a
-``make signoff`` run.
+at ad09807, and took the later commits stage by stage as each was
+written: 3516568 for the slices' views (the abstract change), 800ecbe for
+the final slice's ECO, bc29cfe and then 77748dd for the top's repair
+stage, and d5a2c5b for the final top's database. Every stage ran at its
+level's pinned thread counts. It is not a ``make signoff`` run. The
+layout pictures runs/tce_top_final.png and runs/tce_slice_final.png were
+drawn by flow/common/image.py from this build's final.def and eco.def.
 
 The new machine
 ---------------

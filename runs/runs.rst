@@ -244,3 +244,47 @@ the record of the run that shows it.
      - 0
      - 71,384
      - r20_top_repair_one_session.rst
+   * - r21
+     - 3516568 to 800ecbe, new machine
+     - tce_slice
+     - GDS, ECO, sign-off (PASS)
+     - +7.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 10,779
+     - r21_final_slice_and_top_repair.rst
+   * - r21
+     - 800ecbe
+     - tce_slice_final
+     - GDS, ECO, sign-off (PASS)
+     - +6.4
+     - 0
+     - +7.4 (FF)
+     - 67 (first global route)
+     - 0
+     - 10,779
+     - r21_final_slice_and_top_repair.rst
+   * - r21
+     - 77748dd
+     - tce_top
+     - GDS, sign-off (slew at 1 pin)
+     - +15.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r21_final_slice_and_top_repair.rst
+   * - r21
+     - ad8b171
+     - tce_top_final
+     - database and GDS, sign-off (slew at 1 pin)
+     - +15.0
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r21_final_slice_and_top_repair.rst
