@@ -1,5 +1,5 @@
 r21: both revisions on one build, the final slice closed, one top repair stage
-=============================================================================
+==============================================================================
 
 This working build started from an empty build folder on a new machine,
 at ad09807, and took the later commits stage by stage as each was
