@@ -252,6 +252,10 @@ failed electrical on the base's pin alone (337.2 ps)::
 
 where frozen, macros and lvs failed only because their pending rows
 (r19) were still listed; they are removed.
+With the rows removed and the slew miss listed, a run of those four
+checks reads::
+
+    SIGNOFF PARTIAL tce_top_final (not signed off): 3 passed; open: electrical; ...
 
 Not run
 -------
