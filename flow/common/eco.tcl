@@ -119,6 +119,27 @@ if {[llength $eco_clock_buffers] || [llength $eco_hold_buffers] || $eco_repair} 
     }
   }
 
+  # Buffer the listed output ports
+  # Each entry: cell, ports. The buffer goes beside the port's driver and takes over the port's net, so the
+  # driver's own input net keeps its route.
+  if {[info exists eco_port_buffers]} {
+    foreach {cell ports} $eco_port_buffers {
+      foreach port $ports {
+        set net [[$block findBTerm $port] getNet]
+        if {$net ni $touched} {
+          lappend touched $net
+        }
+        set driver [driver_of [$net getName]]
+        set location [lmap coordinate [$driver getLocation] {ord::dbu_to_microns $coordinate}]
+        insert_buffer -net [$net getName] -buffer_cell $cell -location $location -buffer_name eco_port_buffer \
+          -net_name eco_port_net
+        set inst [driver_of [$net getName]]
+        lappend new_cells $inst
+        puts "ECO: [$inst getName] drives $port behind [$driver getName]"
+      }
+    }
+  }
+
   # Repair slew and timing on the routed wires
   if {$eco_repair} {
     set masters_before [dict create]

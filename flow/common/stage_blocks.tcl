@@ -16,6 +16,10 @@ proc detailed_placement {args} {
 # routes leave a few long scan wires, which run around the slices from the die's edge, over the limit. The
 # resizer runs again on the wires as finally routed, with the case analysis lifted as in the clock-tree stage,
 # because scan_mode is one of those wires. The stage starts from the tree with its shift-mode hold repair.
+# On the global routes the resizer legalizes its own buffers at the default reach, which fails for a buffer
+# that it drops in the 1 um strip between a slice and the die's north edge (DPL-0036 on wire15536 and
+# wire15531, 29 to 46 um from the nearest row, r23). Such a failure is legalized again at the longer reach,
+# and the repair then runs once more.
 set edits {}
 if {$stage eq "global_route"} {
   set edits {
@@ -27,7 +31,14 @@ if {$stage eq "global_route"} {
     "\n# Antennas\n"
     "
 unset_case_analysis [get_ports $case_ports]
-repair_design -slew_margin $route_slew_margin -verbose
+if {[catch {repair_design -slew_margin $route_slew_margin -verbose} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts \"Repair: legalizing with the longer reach after DPL-0036, then repairing again\"
+  detailed_placement
+  repair_design -slew_margin $route_slew_margin -verbose
+}
 read_constraints [dict get $sdc_files $flow_mode]
 global_route -start_incremental
 detailed_placement

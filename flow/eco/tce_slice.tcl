@@ -19,3 +19,14 @@ set eco_hold_buffers {}
 set eco_repair 1
 set eco_slew_margin 20
 set eco_setup_margin 5
+
+# Buffers on the scan outputs
+# The scan pins lie on the west edge, which at the top faces the die's east edge for u_slice1 and u_slice3,
+# where no rows lie. Each of those scan outputs drives 110 to 160 um of top wire (25 to 30 fF, 2 to 3 kOhm)
+# to its first buffer, and behind the port's BUFx2 the far end read up to 337 ps of slew against 320 ps (r21,
+# r22). Timed with a driver of BUFx6f's strength in the slice's view, the same wires read at most 223 ps. The
+# BUFx2 stays, since resizing it reroutes its input net, one flop's 90 um net to three loads, which then read
+# 402 ps (r23).
+set eco_port_buffers {
+  BUFx6f_ASAP7_75t_L {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+}
