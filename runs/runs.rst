@@ -376,3 +376,47 @@ the record of the run that shows it.
      - 0
      - 71,384
      - r24_split_clock_leaves.rst
+   * - r25
+     - b496b54
+     - tce_slice
+     - make signoff from a clean checkout, sign-off (PASS)
+     - +7.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 10,779
+     - r25_clean_make_signoff.rst
+   * - r25
+     - b496b54
+     - tce_slice_final
+     - make signoff from a clean checkout, sign-off (PASS)
+     - +6.1
+     - 0
+     - +8.0 (FF)
+     - 67 (first global route)
+     - 0
+     - 10,779
+     - r25_clean_make_signoff.rst
+   * - r25
+     - b496b54
+     - tce_top
+     - make signoff from a clean checkout, sign-off (stale pending row only); flat timing -12.9 ps hold (shift, SS)
+     - +8.1
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r25_clean_make_signoff.rst
+   * - r25
+     - b496b54
+     - tce_top_final
+     - make signoff from a clean checkout, sign-off (stale pending row only)
+     - +8.1
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r25_clean_make_signoff.rst

@@ -1,55 +1,55 @@
 name,figure,value
 tce_slice,bench_pixel_pass_cycles,16.37
-tce_slice,cell_area_um2,3864.78
+tce_slice,cell_area_um2,3865.95
 tce_slice,core_area_um2,10334.7
 tce_slice,die_area_um2,10779.4
 tce_slice,excepted_endpoints,0
 tce_slice,exceptions,4
 tce_slice,hold_slack_ns,0.003565
 tce_slice,period_ns,0.943
-tce_slice,power_mw,87.9568
-tce_slice,setup_slack_ns,0.007127
+tce_slice,power_mw,87.9599
+tce_slice,setup_slack_ns,0.007128
 tce_slice,synth_cells,21668
 tce_slice,timed_endpoints,15668
-tce_slice,wire_length_um,201477
+tce_slice,wire_length_um,201489
 tce_slice_final,bench_pixel_pass_cycles,16.37
-tce_slice_final,cell_area_um2,4099.53
+tce_slice_final,cell_area_um2,4100.7
 tce_slice_final,core_area_um2,10334.7
 tce_slice_final,die_area_um2,10779.4
 tce_slice_final,excepted_endpoints,0
 tce_slice_final,exceptions,4
-tce_slice_final,hold_slack_ns,0.007428
+tce_slice_final,hold_slack_ns,0.007955
 tce_slice_final,period_ns,0.943
-tce_slice_final,power_mw,88.729
-tce_slice_final,setup_slack_ns,0.00636
+tce_slice_final,power_mw,88.7327
+tce_slice_final,setup_slack_ns,0.006146
 tce_slice_final,synth_cells,22581
 tce_slice_final,timed_endpoints,16292
-tce_slice_final,wire_length_um,222748
+tce_slice_final,wire_length_um,222750
 tce_top,bench_pixel_pass_cycles,16.37
-tce_top,cell_area_um2,4668.11
+tce_top,cell_area_um2,4710.56
 tce_top,core_area_um2,70195.7
 tce_top,die_area_um2,71383.7
 tce_top,excepted_endpoints,1416
 tce_top,exceptions,34
-tce_top,hold_slack_ns,0.009264
+tce_top,hold_slack_ns,0.013218
 tce_top,max_delays_ns,2.829
 tce_top,period_ns,0.943
-tce_top,power_mw,400.927
-tce_top,setup_slack_ns,0.007959
+tce_top,power_mw,401.077
+tce_top,setup_slack_ns,0.008115
 tce_top,synth_cells,20727
 tce_top,timed_endpoints,27004
-tce_top,wire_length_um,287640
+tce_top,wire_length_um,306238
 tce_top_final,bench_pixel_pass_cycles,16.37
-tce_top_final,cell_area_um2,4668.11
+tce_top_final,cell_area_um2,4710.56
 tce_top_final,core_area_um2,70195.7
 tce_top_final,die_area_um2,71383.7
 tce_top_final,excepted_endpoints,1416
 tce_top_final,exceptions,34
-tce_top_final,hold_slack_ns,0.009489
+tce_top_final,hold_slack_ns,0.012778
 tce_top_final,max_delays_ns,2.829
 tce_top_final,period_ns,0.943
-tce_top_final,power_mw,404.051
-tce_top_final,setup_slack_ns,0.007959
+tce_top_final,power_mw,404.204
+tce_top_final,setup_slack_ns,0.008115
 tce_top_final,synth_cells,20727
 tce_top_final,timed_endpoints,27220
-tce_top_final,wire_length_um,287640
+tce_top_final,wire_length_um,306238
