@@ -420,3 +420,25 @@ the record of the run that shows it.
      - 0
      - 71,384
      - r25_clean_make_signoff.rst
+   * - r26
+     - 0edd83f
+     - tce_top
+     - r25's route, route repair with the scan inputs' hold lead, sign-off (setup -3.1 ps); flat hold +15.7 ps
+     - -3.1
+     - -9.5
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r26_flat_hold_lead.rst
+   * - r27
+     - 0edd83f
+     - tce_top
+     - as r26 with a setup repair in the route repair (not kept), partial sign-off (setup -7.5 ps)
+     - -7.5
+     - -27.1
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r26_flat_hold_lead.rst

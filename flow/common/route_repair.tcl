@@ -41,6 +41,17 @@ set ::clock_arrival::referenced {}
 sta::set_cmd_scene [sta::find_scene shift_ss]
 read_constraints [dict get $sdc_files shift]
 set_propagated_clock [all_clocks]
+
+# Repair the listed inputs' hold against an earlier budget
+# In the flat netlist the slices' registers move the register nearest the mean clock arrival, from which the
+# SDC budgets the ports, ahead of the top's own. A second, earlier minimum input delay from the same
+# reference makes the hold repair see the flat netlist's arrival.
+if {[info exists route_input_hold_leads]} {
+  foreach {clock lead ports} $route_input_hold_leads {
+    set_input_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$lead}] [get_ports $ports]
+    puts "Hold budget: [llength $ports] inputs on $clock $lead ps earlier"
+  }
+}
 sta::set_cmd_scene [sta::find_scene ss]
 unset_case_analysis $clock_sources
 

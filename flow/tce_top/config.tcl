@@ -127,6 +127,13 @@ set route_threads 12
 # Repair on the routed layout
 # One repair serves both modes, so it takes the shift stage's hold margin, in ps.
 set route_hold_margin 20
+# The scan inputs' data is taken this much earlier in shift mode, in ps. The flat timing's reference register
+# arrived 32.3 ps ahead of the top's (458.0 against 490.3 ps at SS), and scan_in[35] missed hold there by
+# 12.9 ps while the top's sign-off read +19.4 ps (r25).
+set route_input_hold_leads [list core_clk 40 {} fab_clk 40 {scan_in[38] scan_in[39]}]
+for {set chain 0} {$chain < 38} {incr chain} {
+  lset route_input_hold_leads 2 [concat [lindex $route_input_hold_leads 2] [list "scan_in\[$chain\]"]]
+}
 set clock_buffer_strong BUFx16f_ASAP7_75t_$primary_vt
 # Leaves whose registers see a slower edge than this at SS, in ps, are strengthened or split. Sign-off's
 # clock slew at TT read 0.91 of the repair's figure at SS (57.6 of 63.2 ps in r21, 61.76 of 67.5 ps in r22),

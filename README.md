@@ -65,8 +65,13 @@ signoff/pending with its figure and cause.
   scan_in[35] in shift mode at SS. In the flat netlist the slices'
   registers move the reference register of the port budgets 32.3 ps
   earlier than the top's session sees it. The top's route repair now
-  repairs the scan inputs' hold against a budget 40 ps earlier; this has
-  not been through a clean `make signoff` run yet.
+  repairs the scan inputs' hold against a budget 40 ps earlier, which gave
+  +15.7 ps on r25's route (r26, a working build). This has not been
+  through a clean `make signoff` run yet.
+- Weakness: the route repair routes every net again, and the compaction
+  unit's pixel_mask to queue paths then move by 11 to 20 ps of setup
+  either way. r25 ended at +8.1 ps, but r26 and r27 ended at -3.1 and
+  -7.5 ps on the same route (runs/r26_flat_hold_lead.rst).
 - Weakness: the interleaver's capture-clock leaves span up to 136 um, and
   one reroute moved a leaf's clock slew by 19 ps in a working build. r25
   passed with 56.9 ps against 60 ps.
