@@ -508,3 +508,47 @@ the record of the run that shows it.
      - 0 (router)
      - 71,384
      - r30_clock_leaf_aim.rst
+   * - r31
+     - 9e983a9
+     - tce_slice
+     - make signoff from a clean checkout, sign-off (PASS)
+     - +7.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 10,779
+     - r31_release_make_signoff.rst
+   * - r31
+     - 9e983a9
+     - tce_slice_final
+     - make signoff from a clean checkout, sign-off (PASS)
+     - +6.1
+     - 0
+     - +8.0 (FF)
+     - 67 (first global route)
+     - 0
+     - 10,779
+     - r31_release_make_signoff.rst
+   * - r31
+     - 9e983a9
+     - tce_top
+     - make signoff from a clean checkout, sign-off (PASS); flat timing passes; release 1.0
+     - +23.3
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r31_release_make_signoff.rst
+   * - r31
+     - 9e983a9
+     - tce_top_final
+     - make signoff from a clean checkout, sign-off (PASS); flat timing passes; release 1.0
+     - +23.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r31_release_make_signoff.rst
