@@ -126,7 +126,20 @@ Figures
 The slices came out bit for bit as in r29 (the same routed DEF), so their
 figures are r29's and r25's.
 
-Not run
--------
+Release bars
+------------
 
-``signoff run --release`` is not part of ``make signoff``.
+``make signoff`` runs sign-off without its release bars. After the run,
+``signoff run --release`` was run on r31's build folder for each level,
+each with its own ``--out``, from 00:04 to 00:49. At the release bars an
+open item fails, the final revision's extra benches do not count for
+coverage and mutants, and the record check compares the figures with
+runs/signoff.csv. Every level passed::
+
+    SIGNOFF PASS tce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_slice_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tce_top_final: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The project's own checks are not part of that command, so the slice's
+utilization miss stands as in the run above.

@@ -52,6 +52,7 @@ project check passes except the slice's utilization. The design therefore
 misses one target of the specification and is **not signed off as a
 whole**. The miss stands in signoff/pending with its figure and cause, and
 the hand-off of release 1.0 goes out from r31's routed databases.
+`signoff run --release` on r31's build passed at every level as well.
 
 - Closed in both revisions: sign-off at both levels, setup and hold in
   both modes at SS and FF, clock and data slew, IR drop per level and
