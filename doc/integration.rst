@@ -25,7 +25,11 @@ verifies in that folder. If an input is missing, the revision stops with a
 list of every missing file, and no view is left out. ``make
 check-revision-identity`` then compares the two revisions' abstracts (size,
 and each pin's name, direction, layer and shapes) and pin files at both
-levels, and fails on any difference.
+levels, and fails on any difference. It also compares each revision with
+releases/1.0_outlines_and_pins.json, the outlines and pins of release 1.0
+as the check wrote them from the hand-off of a ``make signoff`` of that
+release (r31), so a later release keeps the outlines, pin positions and pin
+files that you received in 1.0.
 
 Base revision
 ~~~~~~~~~~~~~

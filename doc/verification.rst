@@ -353,10 +353,13 @@ it fail.
      - every logic cell swapped for its SLVT twin
    * - utilization
      - ``make check-utilization``
-     - plan figure (standard cells over core less macros) of the slice at
-       most 51% x 1.08 = 55.1% at the end, printed beside sign-off's
-       utilisation_pct
-     - a file that is not a database
+     - synthesized cells over the base slice's core less macros: the base
+       at 51% within the rounding of the row grid, the final revision at
+       most 51% x 1.08 = 55.1% in the base's outline. The end figures
+       (standard cells and taps over core less macros, and sign-off's
+       utilisation_pct) are printed beside them.
+     - a file that is not a database, and the final revision's netlist
+       judged as the base's
    * - channel width
      - ``make check-channels``
      - at most 10 um between the upper and lower slice of each column

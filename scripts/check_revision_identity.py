@@ -2,6 +2,7 @@
 """Outlines and pin lists of two revisions' hand-offs, which must be identical."""
 
 import argparse
+import json
 import os
 import sys
 
@@ -127,43 +128,45 @@ def describe(pin, dbu):
     return f"{pin['direction']} {pin['use']}, {shapes}{more}"
 
 
-def compare_abstracts(level, base, final):
+def compare_abstracts(level, base, final, names=("base", "final")):
+    first, second = names
     (base_size, base_pins, dbu), (final_size, final_pins, _) = base, final
     problems = []
     width, height = (value / dbu for value in base_size)
     if base_size != final_size:
-        problems.append(f"{level} outline: base {width:g} x {height:g} um, final "
+        problems.append(f"{level} outline: {first} {width:g} x {height:g} um, {second} "
                         f"{final_size[0] / dbu:g} x {final_size[1] / dbu:g} um")
     else:
-        say(f"PASS {level} outline {width:g} x {height:g} um")
+        say(f"PASS {level} outline {width:g} x {height:g} um, {first} and {second}")
 
     moved = []
     for name in sorted(set(base_pins) - set(final_pins)):
-        moved.append(f"{level} pin {name} is in the base abstract only")
+        moved.append(f"{level} pin {name} is in the {first} abstract only")
     for name in sorted(set(final_pins) - set(base_pins)):
-        moved.append(f"{level} pin {name} is in the final abstract only")
+        moved.append(f"{level} pin {name} is in the {second} abstract only")
     for name in sorted(set(base_pins) & set(final_pins)):
         old, new = base_pins[name], final_pins[name]
         for field in ("direction", "use"):
             if old[field] != new[field]:
-                moved.append(f"{level} pin {name}: {field} {old[field]} in base, {new[field]} in final")
+                moved.append(f"{level} pin {name}: {field} {old[field]} in {first}, {new[field]} in {second}")
         if old["shapes"] != new["shapes"]:
-            moved.append(f"{level} pin {name} moved: base {describe(old, dbu)}; final {describe(new, dbu)}")
+            moved.append(f"{level} pin {name} moved: {first} {describe(old, dbu)}; {second} {describe(new, dbu)}")
     if not moved:
-        say(f"PASS {level} abstract: {len(base_pins)} pins alike in name, direction, use, layer and shape")
+        say(f"PASS {level} abstract: {len(base_pins)} pins alike in name, direction, use, layer and shape, {first} and {second}")
     return problems + moved
 
 
-def compare_pin_files(level, base, final):
+def compare_pin_files(level, base, final, names=("base", "final")):
+    first, second = names
     if base == final:
-        say(f"PASS {level} pin file: {len(base)} pins in the same order and on the same edges")
+        say(f"PASS {level} pin file: {len(base)} pins in the same order and on the same edges, {first} and {second}")
         return []
     problems = []
     for index, (old, new) in enumerate(zip(base, final)):
         if old != new:
-            problems.append(f"{level} pin file row {index + 1}: base {','.join(old)}, final {','.join(new)}")
+            problems.append(f"{level} pin file row {index + 1}: {first} {','.join(old)}, {second} {','.join(new)}")
     if len(base) != len(final):
-        problems.append(f"{level} pin file: {len(base)} pins in base, {len(final)} in final")
+        problems.append(f"{level} pin file: {len(base)} pins in {first}, {len(final)} in {second}")
     return problems
 
 
@@ -196,14 +199,60 @@ def read_level(folder, level):
     return (size, pins, dbu), rows
 
 
+def write_release(path, folder, levels, note):
+    """Write the outlines, pins and pin files of one hand-off as a release's list."""
+    listing = {"note": note, "levels": {}}
+    for level in levels:
+        (size, pins, dbu), rows = read_level(folder, level)
+        listing["levels"][level] = {"size": list(size), "dbu": dbu, "pins": pins, "pin_file": [list(row) for row in rows]}
+    # One pin or pin file row to a line
+    with open(path, "w") as stream:
+        stream.write("{\"note\": %s,\n \"levels\": {\n" % json.dumps(note))
+        for index, (level, entry) in enumerate(listing["levels"].items()):
+            stream.write("  %s: {\"size\": %s, \"dbu\": %d,\n   \"pins\": {\n"
+                         % (json.dumps(level), json.dumps(entry["size"]), entry["dbu"]))
+            pins = [f"    {json.dumps(name)}: {json.dumps(pin, sort_keys=True)}" for name, pin in sorted(entry["pins"].items())]
+            stream.write(",\n".join(pins) + "},\n   \"pin_file\": [\n")
+            stream.write(",\n".join(f"    {json.dumps(row)}" for row in entry["pin_file"]) + "]}")
+            stream.write(",\n" if index < len(listing["levels"]) - 1 else "}}\n")
+    say(f"wrote {path}: {', '.join(levels)}")
+
+
+def read_release(path, level):
+    """One level of a release's list, in the form that read_level gives."""
+    try:
+        with open(path) as stream:
+            listing = json.load(stream)
+        entry = listing["levels"][level]
+        pins = {}
+        for name, pin in entry["pins"].items():
+            shapes = [(layer, kind, tuple(points)) for layer, kind, points in pin["shapes"]]
+            pins[name] = {"direction": pin["direction"], "use": pin["use"], "shapes": sorted(shapes)}
+        rows = [tuple(row) for row in entry["pin_file"]]
+        return (tuple(entry["size"]), pins, entry["dbu"]), rows
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path}: {error!r}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="hand-off folder of the base revision, with a folder for each level")
     parser.add_argument("final", help="hand-off folder of the final revision")
     parser.add_argument("--level", dest="levels", action="append", choices=LEVELS,
                         help="check this level alone (can be given twice)")
+    parser.add_argument("--release", help="a released list of outlines and pins that both revisions must equal")
+    parser.add_argument("--write-release", metavar="LIST", help="write the base folder's outlines and pins to LIST")
+    parser.add_argument("--note", default="", help="the list's note of its source, with --write-release")
     args = parser.parse_args()
     args.levels = args.levels or list(LEVELS)
+
+    if args.write_release:
+        try:
+            write_release(args.write_release, args.base, args.levels, args.note)
+        except Unreadable as error:
+            report([f"could not read {error}"])
+            return 1
+        return 0
 
     differences = 0
     unreadable = 0
@@ -218,6 +267,20 @@ def main():
             continue
         problems = compare_abstracts(level, base_abstract, final_abstract)
         problems += compare_pin_files(level, base_rows, final_rows)
+
+        # Each revision against the release
+        if args.release:
+            say(f"{level}: each revision against {args.release}")
+            try:
+                release_abstract, release_rows = read_release(args.release, level)
+            except Unreadable as error:
+                report([f"could not read {error}"])
+                unreadable += 1
+                continue
+            for revision, abstract, rows in (("base", base_abstract, base_rows), ("final", final_abstract, final_rows)):
+                names = ("release", revision)
+                problems += compare_abstracts(level, release_abstract, abstract, names)
+                problems += compare_pin_files(level, release_rows, rows, names)
         report(problems)
         differences += len(problems)
 

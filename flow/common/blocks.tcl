@@ -41,6 +41,135 @@ proc set_region_adjustments {} {
   }
 }
 
+# Split the clock leaves whose registers lie far apart
+# Below a few hundred sinks the tree builder does not cluster a gated clock's registers, and its leaves can take
+# registers from both ends of the spine (u_core.u_interleaver.captured, 136 um apart on one leaf in r31). The
+# registers of such a leaf are halved along the longer side of their box until each part fits in span, a
+# half-perimeter in um. The leaf buffer and the tree's dummy loads move to the first part, and each other part
+# gets a buffer of the same master at its centre, fed from the leaf's input, so every part stays one stage
+# below the same parent. A leaf that fits but has dummy loads is moved to its registers like any other, since
+# pull_clock_leaves passes over it (40 um from its registers at u_core.u_interleaver.captured[103], r31).
+proc split_spread_clock_leaves {span} {
+  set limit [ord::microns_to_dbu $span]
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        lappend registers [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend dummies $inst
+      } else {
+        set driver ""
+        break
+      }
+    }
+    if {$driver ne "" && [llength $registers] > 1 && [[$driver getMaster] getName] in [list $::clock_buffer $::clock_buffer_strong]} {
+      lappend leaves [list $driver $registers $dummies]
+    }
+  }
+
+  set split 0
+  set added 0
+  set pulled 0
+  foreach leaf $leaves {
+    lassign $leaf driver registers dummies
+
+    # Halve the parts that are too wide
+    set parts {}
+    set pending [list $registers]
+    while {[llength $pending]} {
+      set part [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set xs [lmap register $part {lindex $register 1}]
+      set ys [lmap register $part {lindex $register 2}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$width + $height <= $limit || [llength $part] < 2} {
+        lappend parts $part
+        continue
+      }
+      set axis [expr {$width > $height ? 1 : 2}]
+      set part [lsort -integer -index $axis $part]
+      set half [expr {[llength $part] / 2}]
+      lappend pending [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]
+    }
+    if {[llength $parts] == 1} {
+      # Pull a leaf that has dummy loads, which pull_clock_leaves passes over
+      if {[llength $dummies]} {
+        set sum_x 0
+        set sum_y 0
+        foreach register $registers {
+          incr sum_x [lindex $register 1]
+          incr sum_y [lindex $register 2]
+        }
+        set x [expr {$sum_x / [llength $registers]}]
+        set y [expr {$sum_y / [llength $registers]}]
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $::clock_leaf_reach]} {
+          $driver setLocation $x $y
+          foreach dummy $dummies {
+            $dummy setLocation $x $y
+          }
+          incr pulled
+        }
+      }
+      continue
+    }
+    incr split
+
+    # Place the leaf buffer and its dummy loads at the first part
+    set centres {}
+    foreach part $parts {
+      set sum_x 0
+      set sum_y 0
+      foreach register $part {
+        incr sum_x [lindex $register 1]
+        incr sum_y [lindex $register 2]
+      }
+      lappend centres [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    }
+    lassign [lindex $centres 0] x y
+    $driver setLocation $x $y
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+    }
+
+    # Give each other part a buffer fed from the leaf's input
+    set master [[$driver getMaster] getName]
+    set feed [[$driver findITerm A] getNet]
+    foreach part [lrange $parts 1 end] centre [lrange $centres 1 end] {
+      set pins [lmap register $part {sta_pin [lindex $register 0]}]
+      lassign $centre x y
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkspan -net_name clkspan_net
+      set new_net [[lindex $part 0 0] getNet]
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      $new_net setSigType CLOCK
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $feed
+      incr added
+    }
+    puts [format "Clock tree: %s split into %d parts of %s registers" [$driver getName] [llength $parts] \
+      [join [lmap part $parts {llength $part}] /]]
+  }
+  puts "Clock tree: $split leaves split by spread, $added buffers added, $pulled leaves with dummy loads moved"
+}
+
 # Split the slow clock leaves that already have the strong buffer
 # A second strong buffer on the leaf's input net takes the registers of the half that lies farther from the
 # first, so both halves stay one stage below the same parent.

@@ -28,6 +28,9 @@ set ::clock_tree_built 1
 read_constraints [dict get $sdc_files $flow_mode]
 set_propagated_clock [all_clocks]
 
+# Split the leaves that span the spine
+split_spread_clock_leaves $clock_leaf_span
+
 # Clock the SRAMs ahead of their registers
 clock_macros_ahead $macro_clock_pins $direct_sinks
 
@@ -43,7 +46,9 @@ report_corner_slack tree
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
-optimize_mirroring
+if {$mirror_cells} {
+  optimize_mirroring
+}
 estimate_parasitics -placement
 
 # Checks

@@ -138,10 +138,13 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # Outlines and pin lists of both revisions, from their hand-offs
 IDENTITY := python3 scripts/check_revision_identity.py
+# Both revisions also equal the outlines and pins that SoC integration received in release 1.0
+RELEASE_LIST := releases/1.0_outlines_and_pins.json
 check-revision-identity: handoff
-	$(IDENTITY) $(HANDOFF)/base $(HANDOFF)/final
+	$(IDENTITY) --release $(RELEASE_LIST) $(HANDOFF)/base $(HANDOFF)/final
 
-# The base slice's hand-off with one pin moved, which the check must reject
+# The base slice's hand-off with one pin moved, which the check must reject against the base and against
+# the release alike
 MOVED_PIN := $(BUILD)/checks/tce_slice_moved_pin
 test-check-revision-identity: handoff-base-tce_slice
 	@mkdir -p $(MOVED_PIN)/tce_slice
@@ -152,3 +155,5 @@ test-check-revision-identity: handoff-base-tce_slice
 	cp $(HANDOFF)/base/tce_slice/tce_slice_pins.csv $(MOVED_PIN)/tce_slice/
 	$(call must_fail,tce_slice_moved_pin,$(IDENTITY) --level tce_slice $(HANDOFF)/base \
 	  $(MOVED_PIN),FAIL tce_slice pin pair_act\[3\] moved)
+	$(call must_fail,tce_slice_moved_pin_release,$(IDENTITY) --level tce_slice --release $(RELEASE_LIST) \
+	  $(MOVED_PIN) $(MOVED_PIN),FAIL tce_slice pin pair_act\[3\] moved: release)

@@ -11,7 +11,9 @@ estimate_parasitics -placement
 # Setup at the slow corner
 repair_timing -setup
 detailed_placement
-optimize_mirroring
+if {$mirror_cells} {
+  optimize_mirroring
+}
 estimate_parasitics -placement
 
 # Checks

@@ -58,6 +58,7 @@ set sync_first_stages {*_sync.stage1*}
 set block_lefs {}
 set block_libs {}
 set place_options {}
+set mirror_cells 1
 
 # Level settings
 source flow/$level/config.tcl

@@ -11,7 +11,9 @@ report_corner_slack shift_tree
 # Shift setup has most of the 10 ns period to spare, so the margin is wider than the functional one.
 repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
-optimize_mirroring
+if {$mirror_cells} {
+  optimize_mirroring
+}
 estimate_parasitics -placement
 report_corner_slack shift_repaired
 

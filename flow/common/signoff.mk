@@ -95,14 +95,20 @@ test-check-slvt:
 	$(call must_fail,slvt_swap,$(OPENROAD_PYTHON) scripts/check_slvt.py $(SLICE_FINAL).odb $(TOP_FINAL).odb \
 	  --edit tests/cases/targets_slvt_swap.tcl,FAIL)
 
-# Utilization in the plan's figure and in sign-off's
+# Start utilization of each revision's synthesized cells in the base's outline, with the end figures beside it
+# The bad inputs are a file that is no database, and the final revision's netlist sized as if it were the base's.
 .PHONY: check-utilization test-check-utilization
+UTILIZATION_REVISION := $(if $(filter tce_slice_final,$(SLICE_LEVEL)),final,base)
+UTILIZATION := $(OPENROAD_PYTHON) scripts/check_utilization.py --base $(BUILD)/tce_slice/floorplan.odb \
+  --final $(BUILD)/tce_slice_final/floorplan.odb
 check-utilization:
-	$(OPENROAD_PYTHON) scripts/check_utilization.py $(SLICE_FINAL).odb $(TOP_FINAL).odb
+	$(UTILIZATION) --revision $(UTILIZATION_REVISION) $(SLICE_FINAL).odb $(TOP_FINAL).odb
 
 test-check-utilization:
-	$(call must_fail,utilization_not_a_database,$(OPENROAD_PYTHON) scripts/check_utilization.py \
-	  tests/cases/targets_not_a_database.odb,could not|FAIL)
+	$(call must_fail,utilization_not_a_database,$(OPENROAD_PYTHON) scripts/check_utilization.py --revision base \
+	  --base tests/cases/targets_not_a_database.odb,could not|FAIL)
+	$(call must_fail,utilization_final_as_base,$(OPENROAD_PYTHON) scripts/check_utilization.py --revision base \
+	  --base $(BUILD)/tce_slice_final/floorplan.odb,FAIL base start figure)
 
 # Channels between the upper and lower slices; the bad input moves u_slice2 to the die edge
 .PHONY: check-channels test-check-channels

@@ -70,6 +70,11 @@ set place_density 0.60
 # placement drops onto a macro stall the spreading until the placer diverges near 20% overflow, and a
 # coarser grid lets them out.
 set place_options {-bin_grid_count 128}
+# The mirroring pass orders its candidates by a table keyed on object addresses, so equal nets are taken in a
+# different order from one session to the next. From one placed database, four sessions mirrored 13,155 to
+# 13,157 cells, and the top's layout then differed in every later stage (r32). The top goes without it, for
+# about 1.4% of its wire length.
+set mirror_cells 0
 
 # Back end: clock tree, routing and finishing
 
@@ -88,6 +93,8 @@ set macro_clock_lead {
 }
 # A leaf buffer is kept within this distance of its registers' centre, in um
 set clock_leaf_reach 20
+# A leaf's registers fit in a box of this half-perimeter, in um, and a wider leaf is split
+set clock_leaf_span 40
 # Leaves whose registers see a slower edge than this at SS, in ps, get the stronger buffer. The limit of
 # 60 ps is judged at TT on the routed clock, which reads slower than this placement estimate.
 set cts_clock_slew_ss 55
