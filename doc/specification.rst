@@ -439,6 +439,17 @@ clock-to-output makes them the longer ones. Paths from an SRAM back into
 itself, such as the accumulate loop from a bank's read data through the
 adder to its write data, keep both ends on one clock pin and are unchanged.
 
+*Clock leaves at the top.* A leaf buffer of the top's tree drives
+registers that lie within a box of 40 um half-perimeter, and sits at their
+centre. The tree builder does not cluster the registers of a gated clock
+with a few hundred sinks or fewer, and it gave single leaves of the
+interleaver's capture clock registers from both ends of the spine, up to
+136 um apart. The clock-tree step therefore halves such a leaf along its
+longer side until every part fits, and gives each part a buffer fed from
+the leaf's input. With 40 um, the slowest register leaf reads about 32 ps
+at SS in the placement estimate, which leaves room under the 60 ps limit
+at TT for the routed wire's extra resistance.
+
 Resets
 ------
 

@@ -6,8 +6,9 @@ empty build folder. It ran from 20:41 to 00:03 on this machine, 12,120 s
 (3 hours 22 minutes), with nothing else beside it, and ended with
 34 passed, 2 failed. Against r29 it carries the route repair's clock-slew
 aim of 45 ps at SS (runs/r30_clock_leaf_aim.rst), and signoff/pending no
-longer lists the tops' clock-pin slew. Commit 9e983a9 is release 1.0,
-tagged v1.0.
+longer lists the tops' clock-pin slew. Commit 9e983a9 is release 1.0. A
+later clean rebuild of the same design sources did not repeat this result:
+both tops failed on one clock pin's slew (runs/r32_repeatable_top_tree.rst).
 
 Result
 ------

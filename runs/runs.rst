@@ -552,3 +552,25 @@ the record of the run that shows it.
      - 0
      - 71,384
      - r31_release_make_signoff.rst
+   * - r32
+     - abbd67e
+     - tce_top
+     - make signoff from a clean checkout of release 1.0's sources; both tops fail sign-off on clock-pin slew (62.4 ps at TT); slices as r31
+     - +28.4
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r32_repeatable_top_tree.rst
+   * - r32, tree
+     - 581ba67
+     - tce_top
+     - r31's global placement, then place, tree and global route without mirroring and with leaves split by spread (working session)
+     - +12.4
+     - 0
+     - +10.3 (FF)
+     - 0
+     - -
+     - 71,384
+     - r32_repeatable_top_tree.rst
