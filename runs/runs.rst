@@ -574,3 +574,58 @@ the record of the run that shows it.
      - -
      - 71,384
      - r32_repeatable_top_tree.rst
+   * - r33
+     - 581ba67
+     - tce_slice
+     - make signoff from a clean checkout, sign-off (PASS); routed DEF as r31's and as the second build's
+     - +7.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 10,779
+     - r33_release_1_0_1.rst
+   * - r33
+     - 581ba67
+     - tce_slice_final
+     - make signoff from a clean checkout, sign-off (PASS); routed DEF as r31's and as the second build's
+     - +6.1
+     - 0
+     - +8.0 (FF)
+     - 67 (first global route)
+     - 0
+     - 10,779
+     - r33_release_1_0_1.rst
+   * - r33
+     - 581ba67
+     - tce_top
+     - make signoff from a clean checkout, sign-off (PASS); flat timing passes; clock-pin slew 25.1 ps at TT; release 1.0.1
+     - +34.9
+     - 0
+     - +17.0 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r33_release_1_0_1.rst
+   * - r33
+     - 581ba67
+     - tce_top_final
+     - make signoff from a clean checkout, sign-off (PASS); flat timing passes; release 1.0.1
+     - +34.9
+     - 0
+     - +11.7 (FF, shift)
+     - 0
+     - 0
+     - 71,384
+     - r33_release_1_0_1.rst
+   * - r33, second build
+     - 581ba67
+     - all
+     - the same commit built again in a folder of its own, to GDS without sign-off; every routed DEF equals r33's
+     - +34.9 (top, route repair)
+     - 0
+     - +17.0 (FF, top, route repair)
+     - 0
+     - 0
+     - 71,384
+     - r33_release_1_0_1.rst
