@@ -127,6 +127,22 @@ The utilization pending row, which r17 left after three attempts at the
 end figure, is removed. The final revision's logic came to 4.5% over the
 base's, not the 8% that the specification allows for.
 
+Release bars
+------------
+
+``make signoff`` runs sign-off without its release bars. After the run,
+``signoff run --release`` was run on r33's build folder for each level,
+each with its own ``--out``, from 09:29 to 10:07, the slices side by side
+and then the tops. At the release bars an open item fails, the final
+revision's extra benches do not count for coverage and mutants, and the
+record check compares the figures with runs/signoff.csv, which r33 wrote.
+Every level passed::
+
+    SIGNOFF PASS tce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_slice_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tce_top_final: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 Figures
 -------
 

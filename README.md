@@ -64,8 +64,9 @@ eco/final.patch on the frozen sources.
 
 Release 1.0.1 is signed off: every level of both revisions gives SIGNOFF
 PASS in r33, and every project check passes on both revisions, each with
-its bad input failing as it must. signoff/pending is empty. The hand-off
-of release 1.0.1 goes out from r33's routed databases.
+its bad input failing as it must. signoff/pending is empty. `signoff run
+--release` on r33's build passed at every level as well. The hand-off of
+release 1.0.1 goes out from r33's routed databases.
 
 - Closed in both revisions: sign-off at both levels, setup and hold in
   both modes at SS and FF, clock and data slew, IR drop per level and
@@ -81,8 +82,10 @@ of release 1.0.1 goes out from r33's routed databases.
 - Clock-pin slew: the top reads 25.1 ps at TT against 60 ps (r31:
   53.2 ps), and the route repair found no leaf over its aim of 45 ps at
   SS (30.4 ps at its start).
-- Weakness: flat timing's hold at FF is +0.4 ps, on a scan hop inside a
-  slice that the slice's own sign-off reads at +3.6 ps (r28).
+- Weakness: flat timing's hold at FF is +0.4 ps (r31: +0.6 ps), on a
+  scan hop inside a slice that the slice's own sign-off reads at +3.6 ps
+  (r28). The final top's worst hold, +11.7 ps at FF in the shift mode,
+  is 0.7 ps under r31's.
 - The design holds 145,637 instances against the specification's
   estimate of about 124,000. Hold buffers make up 4,208 of each slice's
   cells (5,131 in the final revision) and 11,498 of the top's
