@@ -542,8 +542,11 @@ s_axis_tdata and m_axis_tdata of each lane side by side, the stream control
 bits at the two ends, and the sideband at the east end. The flow places the
 pins from the committed pin file flow/tce_top/pins.csv and never sorts them.
 The 82 scan pins lie on the west edge, with a strip between the die edge and
-the western slices for their wires, which reach the spine over the slices on
-M7 or through the channel between them.
+the western slices for their wires, which cross to the spine through the
+channel between the upper and the lower slice. The channels have no rows, so
+a wire across one cannot be buffered on the way. Global routing keeps the
+horizontal runs in both channels on M6, the horizontal signal layer with the
+least resistance.
 
 Slice
 ~~~~~

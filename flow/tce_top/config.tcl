@@ -122,9 +122,20 @@ set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # M4, and u_slice3/scan_out[5] left 337 ps of slew at SS after 112 um of M2 (r21). East of x = 235 um only these
 # wires run, so the global router gets no M2 or M3 tracks there and takes them up to M4 and above. The region
 # starts a gcell east of the rows, whose cells keep their M2 and M3 access.
+#
+# Keep the channels between the upper and lower slices on M6
+# The channels have no rows, and only scan wires cross them. Chain 36's scan output left 344.1 ps of slew at SS
+# after 115 um of M4 in the western channel, where no buffer can stand (r34), and the platform's wire figures give
+# M6 0.58 times the resistance of M4 per um. The global router gets no M2 or M4 tracks in either channel, from about
+# 5 um inside each end, so the horizontal runs take M6. Each region reaches one gcell (0.57 um) past the channel's
+# edges over the slices, where no track is free anyway, because with its edges on the channel's gcells the router
+# still gave M2 or M4 tracks in the edge gcells to six wires.
 set route_region_adjustments {
   M2 1.0 {235.0 0.0 345.6 206.55}
   M3 1.0 {235.0 0.0 345.6 206.55}
+  M2 1.0 {17.1 99.75 117.42 108.87}
+  M4 1.0 {17.1 99.75 117.42 108.87}
+  M4 1.0 {235.41 99.75 334.02 108.87}
 }
 
 # Slew aim on routed wires, in percent below the limit
