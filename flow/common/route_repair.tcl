@@ -141,6 +141,136 @@ est::set_parasitics_src placement
 strengthen_slow_clock_leaves $route_clock_slew_ss
 split_slow_clock_leaves $route_clock_slew_ss
 
+# Buffer the wires that cross a slice column at the spine's end of its channel
+# A wire between the spine and the far side of a slice column can cross the column only in the channel between
+# its slices, which has no rows, so it runs along the spine to the channel, through it, and on along the far
+# side. The resizer estimates such a wire as a straight line over the slices and buffers it near its driver:
+# wire1393/A read 344 ps at SS in r36, fed from a buffer 38 um south of the channel. A buffer at the
+# channel's spine end therefore takes over each such wire whose spine side reaches farther than the given reach
+# from it, so the run through the channel is driven from the channel's own end. Where the far side has rows at
+# the channel's other end (the scan strip), a second buffer there splits off the far side's run as well, since
+# scan_in[29]'s wire up the strip and through the channel read 303 ps at SS in r38. The west column is taken
+# first, so a wire that crosses both columns gets buffers at each channel. A wire driven by a slice from the far
+# side is left alone, since no buffer can stand between that pin and the channel.
+proc buffer_channel_crossings {buffer_cell reach} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer_cell]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tce_slice"} {
+      set box [$inst getBBox]
+      lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set centre_x [expr {([lindex [lsort -integer -index 0 $slices] 0 0] + [lindex [lsort -integer -index 2 $slices] end 2]) / 2}]
+  set reach [ord::microns_to_dbu $reach]
+  set count 0
+  foreach side {west east} {
+    set column {}
+    foreach box $slices {
+      if {($side eq "west") == ([lindex $box 0] < $centre_x)} {
+        lappend column $box
+      }
+    }
+    set column [lsort -integer -index 1 $column]
+    lassign [lindex $column 0] left bottom right lower_top
+    set upper_bottom [lindex $column 1 1]
+    set column_centre [expr {($left + $right) / 2}]
+    set clearance [ord::microns_to_dbu [expr {$::macro_halo + 0.5}]]
+    set mouth_x [expr {$side eq "west" ? $right + $clearance : $left - $clearance - [$buffer_master getWidth]}]
+    set mouth_y [expr {($lower_top + $upper_bottom) / 2}]
+    set far_x [expr {$side eq "west" ? $left - $clearance - [$buffer_master getWidth] : $right + $clearance}]
+    set far_rows 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $far_x && $far_x < [$box xMax] && [$box yMin] <= $mouth_y && $mouth_y < [$box yMax]} {
+        set far_rows 1
+      }
+    }
+
+    # Sort each wire's pins into the column's far side and the spine side
+    set crossings {}
+    foreach net [get_nets *] {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
+        continue
+      }
+      set driver {}
+      set far {}
+      set near {}
+      foreach pin [get_pins -of_objects $net] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far_side [expr {$side eq "west" ? $x < $column_centre : $x > $column_centre}]
+        if {[$iterm isOutputSignal]} {
+          set driver [list $pin $x $y $far_side [[$iterm getInst] isBlock]]
+        } elseif {$far_side} {
+          lappend far [list $pin $x $y]
+        } else {
+          lappend near [list $pin $x $y]
+        }
+      }
+      if {![llength $driver]} {
+        continue
+      }
+      lassign $driver driver_pin driver_x driver_y driver_far driver_block
+      if {$driver_far && $driver_block} {
+        continue
+      }
+      if {$driver_far} {
+        set loads $near
+        set spine_pins $near
+      } else {
+        set loads $far
+        set spine_pins [list [lrange $driver 0 2]]
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set farthest 0
+      foreach pin $spine_pins {
+        set distance [expr {abs([lindex $pin 1] - $mouth_x) + abs([lindex $pin 2] - $mouth_y)}]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+      if {$farthest <= $reach} {
+        continue
+      }
+      set far_pins [expr {$driver_far ? [list [lrange $driver 0 2]] : $far}]
+      set far_reach 0
+      foreach pin $far_pins {
+        set distance [expr {abs([lindex $pin 1] - $far_x) + abs([lindex $pin 2] - $mouth_y)}]
+        set far_reach [expr {max($far_reach, $distance)}]
+      }
+      lappend crossings [list [lmap pin $loads {lindex $pin 0}] $driver_far [expr {$far_rows && $far_reach > $reach}]]
+    }
+
+    # Drive each crossing from the channel's spine end, and its far side from the other end
+    set far_count 0
+    foreach crossing $crossings {
+      lassign $crossing load_pins driver_far far_buffer
+      set name channel_${side}_$count
+      insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
+        -location [list [ord::dbu_to_microns $mouth_x] [ord::dbu_to_microns $mouth_y]] \
+        -buffer_name $name -net_name ${name}_net
+      if {$far_buffer} {
+        # The resizer appends a number to the buffer's name, so the buffer is found as the loads' new driver.
+        set spine_buffer [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
+        set far_loads [expr {$driver_far ? [get_pins [$spine_buffer getName]/A] : $load_pins}]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $far_loads \
+          -location [list [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $mouth_y]] \
+          -buffer_name ${name}_far -net_name ${name}_far_net
+        incr far_count
+      }
+      incr count
+    }
+    puts "Channel: [llength $crossings] wires across the $side column buffered at its channel's spine end,\
+      $far_count of them at its far end too"
+  }
+}
+buffer_channel_crossings BUFx12f_ASAP7_75t_$primary_vt 20
+
 # Repair slew and capacitance on the data wires
 # The margin also covers the change of the edited nets from their estimates to the detailed route.
 repair_design -slew_margin $route_slew_margin -verbose
