@@ -546,7 +546,9 @@ the western slices for their wires, which cross to the spine through the
 channel between the upper and the lower slice. The channels have no rows, so
 a wire across one cannot be buffered on the way. Global routing keeps the
 horizontal runs in both channels on M6, the horizontal signal layer with the
-least resistance.
+least resistance, and the route repair drives each run through a channel
+from a buffer at its spine end, with a second one at its scan strip end in
+the western channel.
 
 Slice
 ~~~~~

@@ -3,18 +3,21 @@ Closure note: final revision
 
 The final revision is the frozen RTL with eco/final.patch (bias, rounding
 and ReLU in the drain), with the decoder that holds a weight packet until
-its tlast has been checked (commit 9bef9c5). Both of its levels were built
-in r34 (runs/r34_rejected_weights.rst), a ``make signoff`` run from a
-clean checkout of commit b873cb0. Its slice was built into the base's
-outline and signed off, with a routed DEF equal to r33's (release 1.0.1).
-Its top is the base top's layout, read with the final slice's abstract,
-which equals the base's, and streamed with the final slices, and it failed
-sign-off on the base top's one pin of slew. The slack tables were written by
-scripts/closure_figures.py from that run's sign-off timing tables. Timing
+its tlast has been checked (commit 9bef9c5). Its figures come from r39
+(runs/r36_scan_channels.rst), a ``make signoff`` of commit 2cfcc94 in the
+build folder of an interrupted clean run of 9c24ff4 (r37), not from a clean
+checkout. Its slice was built into the base's outline and signed off, with
+a routed DEF equal to r33's (release 1.0.1). Its top is the base top's
+layout, read with the final slice's abstract, which equals the base's, and
+streamed with the final slices. It passed every sign-off check but one
+item, which asked for the removal of the pending row of the earlier slew
+miss; with the row removed its electrical check passes. The slack tables
+were written by scripts/closure_figures.py from r39's sign-off timing
+tables. Timing
 is at each corner with 5% OCV and 10% on the typical-only SRAM views, so
 SRAM paths, power and IR drop are estimates.
 
-Slack of the slice (r34)
+Slack of the slice (r39)
 ------------------------
 
 .. csv-table::
@@ -27,7 +30,7 @@ Slack of the slice (r34)
    "shift", "TT", "core_clk", "+4769.8", "0.0", "8,143", "+16.4", "0.0", "8,143"
    "shift", "FF", "core_clk", "+4815.0", "0.0", "8,143", "+8.0", "0.0", "8,143"
 
-Slack of the top (r34)
+Slack of the top (r39)
 ----------------------
 
 The "path delay" rows are the scan outputs, bounded by set_max_delay in
@@ -36,25 +39,25 @@ the functional mode.
 .. csv-table::
    :header: "Mode", "Corner", "Clock", "Setup WNS (ps)", "Setup TNS (ps)", "Setup endpoints", "Hold WNS (ps)", "Hold TNS (ps)", "Hold endpoints"
 
-   "func", "SS", "core_clk", "+31.4", "0.0", "11,841", "+37.9", "0.0", "11,533"
-   "func", "SS", "fab_clk", "+97.1", "0.0", "2,446", "+47.8", "0.0", "2,303"
-   "func", "SS", "path delay", "+916.0", "0.0", "40", "", "", ""
-   "func", "TT", "core_clk", "+179.5", "0.0", "11,841", "+28.8", "0.0", "11,533"
-   "func", "TT", "fab_clk", "+236.5", "0.0", "2,446", "+28.9", "0.0", "2,303"
-   "func", "TT", "path delay", "+1130.3", "0.0", "40", "", "", ""
-   "func", "FF", "core_clk", "+246.5", "0.0", "11,841", "+16.3", "0.0", "11,533"
-   "func", "FF", "fab_clk", "+308.2", "0.0", "2,446", "+19.2", "0.0", "2,303"
-   "func", "FF", "path delay", "+1260.2", "0.0", "40", "", "", ""
-   "shift", "SS", "core_clk", "+814.1", "0.0", "11,607", "+37.9", "0.0", "11,595"
-   "shift", "SS", "fab_clk", "+817.8", "0.0", "2,310", "+47.8", "0.0", "2,299"
-   "shift", "TT", "core_clk", "+857.0", "0.0", "11,607", "+28.8", "0.0", "11,595"
-   "shift", "TT", "fab_clk", "+860.0", "0.0", "2,310", "+28.9", "0.0", "2,299"
-   "shift", "FF", "core_clk", "+879.6", "0.0", "11,607", "+16.3", "0.0", "11,595"
-   "shift", "FF", "fab_clk", "+882.2", "0.0", "2,310", "+19.2", "0.0", "2,299"
+   "func", "SS", "core_clk", "+30.4", "0.0", "11,841", "+35.2", "0.0", "11,533"
+   "func", "SS", "fab_clk", "+83.3", "0.0", "2,446", "+48.9", "0.0", "2,303"
+   "func", "SS", "path delay", "+981.8", "0.0", "40", "", "", ""
+   "func", "TT", "core_clk", "+178.4", "0.0", "11,841", "+27.3", "0.0", "11,533"
+   "func", "TT", "fab_clk", "+222.3", "0.0", "2,446", "+28.7", "0.0", "2,303"
+   "func", "TT", "path delay", "+1180.3", "0.0", "40", "", "", ""
+   "func", "FF", "core_clk", "+245.7", "0.0", "11,841", "+17.9", "0.0", "11,533"
+   "func", "FF", "fab_clk", "+294.5", "0.0", "2,446", "+19.1", "0.0", "2,303"
+   "func", "FF", "path delay", "+1297.3", "0.0", "40", "", "", ""
+   "shift", "SS", "core_clk", "+815.0", "0.0", "11,607", "+35.2", "0.0", "11,595"
+   "shift", "SS", "fab_clk", "+818.4", "0.0", "2,310", "+48.9", "0.0", "2,299"
+   "shift", "TT", "core_clk", "+857.6", "0.0", "11,607", "+27.3", "0.0", "11,595"
+   "shift", "TT", "fab_clk", "+860.4", "0.0", "2,310", "+28.7", "0.0", "2,299"
+   "shift", "FF", "core_clk", "+879.4", "0.0", "11,607", "+17.9", "0.0", "11,595"
+   "shift", "FF", "fab_clk", "+882.6", "0.0", "2,310", "+19.1", "0.0", "2,299"
 
 Flat timing with the four final slice netlists (make check-flat-timing,
-r34) passes in every mode and corner: setup +13.1 ps (func, SS), hold
-+26.6 ps at SS and +5.9 ps at FF in both modes.
+r39) passes in every mode and corner: setup +13.1 ps (func, SS), hold
++26.7 ps at SS and +6.0 ps at FF in both modes.
 
 Other figures
 -------------
@@ -67,7 +70,7 @@ Other figures
      - tce_top (final)
    * - sign-off verdict
      - SIGNOFF PASS, 28 passed
-     - SIGNOFF FAIL, 28 passed, electrical failed (slew at wire4743/A)
+     - SIGNOFF FAIL, 28 passed, electrical failed on its stale pending row only; electrical PASS with the row removed
    * - outline and pins
      - the base's (frozen: pins, pin order, outline)
      - the base's
@@ -76,28 +79,28 @@ Other figures
      - (the plan sets none)
    * - utilization at the end, cells and taps over core less macros
      - 63.9% (no bound)
-     - 24.9%
+     - 25.0%
    * - utilization at the end, sign-off's utilisation_pct
      - 77.2%
      - 78.6%
    * - static IR drop, VDD / VSS (estimate)
      - 0.968% / 0.969% (share 1.0%)
-     - 1.261% / 0.876% (share 2.0%)
+     - 1.270% / 0.876% (share 2.0%)
    * - summed IR drop, VDD / VSS (check-ir-sum, estimate)
-     - 2.23% / 1.84% (limit 3%)
+     - 2.24% / 1.84% (limit 3%)
      -
    * - clock-pin slew at TT
      - 21.7 ps
-     - 32.4 ps
+     - 31.4 ps
    * - data slew at SS
      - 313.3 ps
-     - 344.1 ps at wire4743/A (limit 320 ps)
+     - 312.8 ps (limit 320 ps)
    * - SLVT share (check-slvt)
      - 14.3%
      - 12.4% over the top and four slices
    * - placed cells
      - 29,573
-     - 35,249
+     - 35,328
    * - DRC, LVS
      - pass
      - pass
@@ -111,14 +114,14 @@ Other figures
      - 88.3 mW
      - 402.4 mW with the slices
 
-The final revision holds 4 x 29,573 + 35,249 = 153,541 instances against
+The final revision holds 4 x 29,573 + 35,328 = 153,620 instances against
 the specification's estimate of about 124,000.
 
 Open
 ----
 
-- The top's data slew at wire4743/A is 344.1 ps at SS against 320 ps, the
-  base top's pin (runs/r34_rejected_weights.rst).
+- A ``make signoff`` of these sources from a clean checkout has not been
+  run to its end (runs/r36_scan_channels.rst).
 - The final revision holds about 29,500 more instances than the
   specification's estimate. In release 1.0.1 5,131 per slice and 11,498 at
   the top were hold buffers.

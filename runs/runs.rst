@@ -684,3 +684,80 @@ the record of the run that shows it.
      - 124
      - 71,384
      - r34_rejected_weights.rst
+   * - r36
+     - 9c24ff4 with the channel regions' edges on the channel (not committed)
+     - tce_top
+     - trial in r34's build from the floorplan, channel runs on M6 but for six wires in the edge gcells; sign-off electrical FAIL (wire1393/A 344.0 ps at SS); no other check run
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 71,384
+     - r36_scan_channels.rst
+   * - r37
+     - 9c24ff4
+     - tce_slice, tce_slice_final
+     - make signoff from a clean checkout, sign-off PASS at both; routed DEFs as r33's
+     - +7.1 / +6.1
+     - 0
+     - +3.6 / +8.0 (FF)
+     - 0 / 67 (first global route, as r33)
+     - 0
+     - 10,779
+     - r36_scan_channels.rst
+   * - r37
+     - 9c24ff4
+     - tce_top
+     - make signoff from a clean checkout, stopped in the top's detailed route by an outside kill; global route with every channel run on M6
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 71,384
+     - r36_scan_channels.rst
+   * - r38
+     - 2cfcc94 without the strip-end buffers (not committed)
+     - tce_top
+     - trial on r36's routed top: route repair with 63 channel buffers at the spine ends; sign-off electrical (worst 303.2 ps at SS), slack and clocks PASS
+     - +32.4
+     - 0
+     - +16.8 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r36_scan_channels.rst
+   * - r39
+     - 2cfcc94
+     - tce_slice, tce_slice_final
+     - make signoff in r37's build folder (not a clean checkout), sign-off PASS at both; routed DEFs as r33's
+     - +7.1 / +6.1
+     - 0
+     - +3.6 / +8.0 (FF)
+     - 0 / 67 (first global route, as r33)
+     - 0
+     - 10,779
+     - r36_scan_channels.rst
+   * - r39
+     - 2cfcc94
+     - tce_top
+     - make signoff in r37's build folder (not a clean checkout), 101 channel buffers; every sign-off check passes but the stale pending row's item (SIGNOFF FAIL); electrical PASS with the row removed; flat timing passes
+     - +30.4
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r36_scan_channels.rst
+   * - r39
+     - 2cfcc94
+     - tce_top_final
+     - the same, with the final slices
+     - +30.4
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r36_scan_channels.rst

@@ -8,7 +8,7 @@ ASAP7 at 1.06 GHz as a top level (tce_top) with four hardened copies of one
 phase slice (tce_slice), 42 SRAM macros in all, with 128-bit AXI4-Stream
 input and output on an 800 MHz fabric clock.
 
-![tce_top, routed layout of r33: four slices around the spine](runs/tce_top_final.png)
+![tce_top, routed layout of r39: four slices around the spine, with the scan wires through the channels between them on M6](runs/tce_top_final.png)
 
 ## Releases
 
@@ -27,43 +27,49 @@ Since release 1.0.1 the RTL holds a weight packet in the tile buffer until
 its tlast has been checked, so that a packet rejected for its length writes
 no word into the slices (commit 9bef9c5). Both releases write the words that
 arrive before the error. The clean `make signoff` of that RTL (r34, commit
-b873cb0) signs off both slices, but both tops fail on one pin's slew, so it
-is no release.
+b873cb0) signed off both slices, but both tops failed on one pin's slew.
+The top now routes the scan wires through the channels between the slices
+on M6 and buffers them at the channels' ends (commits 9c24ff4 and 2cfcc94).
+Every level of both revisions and every project check pass on that layout
+in r39, which is a `make signoff` in the build folder of an interrupted
+clean run, not one from a clean checkout, so it is no release.
 
 ## Targets and results
 
-The figures come from r34, a `make signoff` run from a clean checkout of
-commit b873cb0 with an empty build folder and an empty home folder, which
-built both revisions of both levels in 3 hours 13 minutes: 34 passed,
-2 failed (both tops' sign-off). Release 1.0.1's figures are in its record,
-runs/r33_release_1_0_1.rst. Timing is at SS with 5% OCV, 10% on the
-typical-only SRAM views and the locked uncertainty. Figures that rest on the
-typical-only SRAM views (IR drop, power, SRAM paths) are estimates.
+The figures come from r39 (runs/r36_scan_channels.rst), a `make signoff`
+of commit 2cfcc94 in the build folder of r37, a clean-checkout `make
+signoff` of commit 9c24ff4 that was stopped in its top build. The two
+commits differ only in the top's route repair, so r39 took both slices and
+the top up to its detailed route from r37, and built the rest itself.
+Release 1.0.1's figures are in its record, runs/r33_release_1_0_1.rst.
+Timing is at SS with 5% OCV, 10% on the typical-only SRAM views and the
+locked uncertainty. Figures that rest on the typical-only SRAM views (IR
+drop, power, SRAM paths) are estimates.
 
-| Target | Limit | base revision (r34) | final revision (r34) |
+| Target | Limit | base revision (r39) | final revision (r39) |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** (27 passed, electrical failed) | **SIGNOFF FAIL** (28 passed, electrical failed) |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** (27 passed); electrical failed only on its pending row, which no longer matched a miss, and passes with the row removed (`signoff run --only electrical` on r39's build, 13 of 13 items) | **SIGNOFF FAIL** (28 passed), the same |
 | core_clk 943 ps, slice | setup and hold slack at least 0 at SS, TT and FF | +7.1 ps, hold +3.6 ps (FF) | +6.1 ps, hold +8.0 ps (FF) |
-| core_clk and fab_clk, top | setup and hold slack at least 0 | +31.4 ps, hold +16.1 ps (FF) | +31.4 ps, hold +16.3 ps (FF) |
-| flat timing across the hierarchy | slack at least 0, every mode and corner | setup +31.4 ps, hold +2.7 ps (FF) | setup +13.1 ps, hold +5.9 ps (FF) |
-| clock-pin slew at TT | at most 60 ps | slice 17.2 ps, top 32.4 ps | slice 21.7 ps, top 32.4 ps |
-| data slew at SS | at most 320 ps | slice 295.5 ps, **top 344.1 ps** (wire4743/A) | slice 313.3 ps, **top 344.1 ps** |
+| core_clk and fab_clk, top | setup and hold slack at least 0 | +30.4 ps, hold +17.9 ps (FF) | +30.4 ps, hold +17.9 ps (FF) |
+| flat timing across the hierarchy | slack at least 0, every mode and corner | setup +30.4 ps, hold +2.8 ps (FF) | setup +13.1 ps, hold +6.0 ps (FF) |
+| clock-pin slew at TT | at most 60 ps | slice 17.2 ps, top 31.4 ps | slice 21.7 ps, top 31.4 ps |
+| data slew at SS | at most 320 ps | slice 295.5 ps, top 285.3 ps | slice 313.3 ps, top 312.8 ps |
 | static IR drop, slice share | at most 1.0% | 0.898% VDD, 0.881% VSS | 0.968% VDD, 0.969% VSS |
-| static IR drop, top share | at most 2.0% | 1.260% VDD, 0.876% VSS | 1.261% VDD, 0.876% VSS |
-| summed IR drop | at most 3% per rail | 2.16% VDD, 1.76% VSS | 2.23% VDD, 1.84% VSS |
+| static IR drop, top share | at most 2.0% | 1.269% VDD, 0.876% VSS | 1.270% VDD, 0.876% VSS |
+| summed IR drop | at most 3% per rail | 2.17% VDD, 1.76% VSS | 2.24% VDD, 1.84% VSS |
 | DRC and LVS | no violation | both levels pass | both levels pass |
 | outlines and pin lists of the two revisions | identical, and equal to release 1.0's | identity check passes | |
 | throughput, the workload (bench_pixel_pass_cycles) | at most 16.8 | 16.44 | 16.44 |
-| throughput, the workload with the final revision's programming sequence | at most 16.8 | | 16.68 (68,336 cycles; made on the final bench of the same RTL, outside r34) |
+| throughput, the workload with the final revision's programming sequence | at most 16.8 | | 16.68 (68,336 cycles, make throughput-sequence) |
 | slice utilization at the start, synthesized cells over the base's core less macros | base 51%, final at most 51% x 1.08 = 55.1% | 50.99% | 53.29% in the base's outline |
 | slice utilization at the end, cells and taps over core less macros (no bound) | | 60.3% | 63.9% |
 | slice utilization at the end, sign-off's utilisation_pct (no bound) | | 74.9% | 77.2% |
 | SLVT share | at most 32% | 12.5% of a slice, 11.0% overall | 14.3% of a slice, 12.4% overall |
-| instances | about 124,000 | 4 x 27,748 + 35,249 = 146,241 | 4 x 29,573 + 35,249 = 153,541 |
+| instances | about 124,000 | 4 x 27,748 + 35,328 = 146,320 | 4 x 29,573 + 35,328 = 153,620 |
 
 The closure notes runs/closure_base.rst and runs/closure_final.rst give
-WNS and TNS per clock, mode and corner, and the other figures, of r34.
+WNS and TNS per clock, mode and corner, and the other figures, of r39.
 
 ## What is closed and what is open
 
@@ -77,39 +83,48 @@ its bad input failing as it must. `signoff run --release` on r33's build
 passed at every level as well. The hand-off of release 1.0.1 goes out from
 r33's routed databases.
 
-The current sources are not signed off. In r34 both slices sign off and
-every project check passes on both revisions, but both tops fail sign-off
-on one pin, listed in signoff/pending:
+The current sources are not signed off. In r39 every level of both
+revisions and every project check pass, but the tops' sign-off gave SIGNOFF
+FAIL on the pending rows of the earlier slew miss, which nothing failed
+under any more. signoff/pending is now empty, and a sign-off of the tops'
+electrical check alone then passes, 13 of 13 items. What is open:
 
-- Open: the top's data slew at wire4743/A is 344.1 ps at SS against
-  320 ps. The net runs 115 um on M4 from the last flop of scan chain 36 in
-  the spine to its scan_out buffer on the west edge, through the channel
-  between u_slice0 and u_slice2, which has no rows for a buffer. Wires of
-  double width for such nets (r35) stalled the detailed route on the
-  rectangle-only rule of M4 and M5 and were taken back.
-- Closed in both revisions in r34: sign-off of both slices, setup and hold
-  at the top in both modes at every corner, DRC, LVS, IR drop per level and
-  summed, flat timing in every mode and corner, scan shift through all 40
-  chains, the four-state reset check, SLVT share, start utilization,
-  channels, pin edges and order, the hand-off, and the identity check of
-  the two revisions against each other and against release 1.0.
+- A `make signoff` of the current sources from a clean checkout. r37, the
+  one started this way, was stopped in its top build by a kill meant for a
+  trial build, so r39 was made in its build folder.
+- Closed in both revisions in r39: the top's data slew (the scan wires
+  that cross a slice column run on M6 through the channel between the
+  slices and are buffered at the channel's ends), sign-off of both slices,
+  setup and hold at the top in both modes at every corner, DRC, LVS, IR
+  drop per level and summed, flat timing in every mode and corner, scan
+  shift through all 40 chains, the four-state reset check, SLVT share,
+  start utilization, channels, pin edges and order, the hand-off, and the
+  identity check of the two revisions against each other and against
+  release 1.0.
 - Throughput: the workload takes 16.44 cycles per pixel and pass (16.37 in
   release 1.0.1), because each weight packet is now received before it is
   sent. Small layers with many passes lose more (*Design review*, "Weight
   packets held until their tlast").
-- Repeatable build: both slices' routed DEFs in r34 equal r33's, byte for
+- Repeatable build: both slices' routed DEFs in r37 equal r33's, byte for
   byte. The slices still run the cell mirroring pass, whose order can change
   between sessions, so the hazard is not removed. The top's was removed in
   release 1.0.1.
 - Weakness: the mutants check once failed to start a bench script that it
   had just written (Text file busy), with four sign-off runs side by side
   in CI. CI now runs each of them on four cores.
-- The design holds 146,241 instances against the specification's estimate
+- Weakness: a slice's timing view gives its input pins no transition
+  limit, so sign-off does not judge the slew at them. The wires round the
+  die's east edge to the eastern slices' scan inputs read up to 1,467 ps at
+  SS in r34 and 393.0 ps in r39 (OpenSTA with a lowered limit, not a
+  sign-off figure). Flat timing, which sees these edges, passes.
+- The design holds 146,320 instances against the specification's estimate
   of about 124,000. In release 1.0.1's layouts hold buffers made up 4,208
   of each slice's cells (5,131 in the final revision) and 11,498 of the
   top's (scripts/area_breakdown.py on r33).
 - Run time: `make signoff` from a clean checkout took 3 hours 13 minutes on
-  this machine (r34, 11,564 s).
+  this machine (r34, 11,564 s). In r37 the two slice builds took 5,051 and
+  5,059 s side by side, and in r39 the top's route repair and finishing took
+  2,200 s.
 
 ## Tools
 
