@@ -10,7 +10,8 @@ a ``make signoff`` of commit 2cfcc94 in the build folder of an interrupted
 clean run of 9c24ff4 (r37), not from a clean checkout. The slice signed off
 with a routed DEF equal to r33's (release 1.0.1). The top passed every
 sign-off check but one item, which asked for the removal of the pending row
-of its earlier slew miss; with the row removed its electrical check passes.
+of its earlier slew miss. With the row removed, a sign-off of the top run again on r39's
+build gave SIGNOFF PASS.
 The slack tables were written by scripts/closure_figures.py from r39's
 sign-off timing tables. Timing
 is at each corner with 5% OCV and 10% on the typical-only SRAM views, so
@@ -70,7 +71,7 @@ Other figures
      - tce_top
    * - sign-off verdict
      - SIGNOFF PASS, 27 passed
-     - SIGNOFF FAIL, 27 passed, electrical failed on its stale pending row only; electrical PASS with the row removed
+     - SIGNOFF PASS, 29 passed, with the pending row removed (in r39 itself FAIL on that row alone)
    * - utilization at the start, synthesized cells over core less macros (check-utilization)
      - 50.99% (51% within the row grid's rounding)
      - (the plan sets none)

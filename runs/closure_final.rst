@@ -11,7 +11,8 @@ a routed DEF equal to r33's (release 1.0.1). Its top is the base top's
 layout, read with the final slice's abstract, which equals the base's, and
 streamed with the final slices. It passed every sign-off check but one
 item, which asked for the removal of the pending row of the earlier slew
-miss; with the row removed its electrical check passes. The slack tables
+miss. With the row removed, a sign-off of the top run again on r39's
+build gave SIGNOFF PASS. The slack tables
 were written by scripts/closure_figures.py from r39's sign-off timing
 tables. Timing
 is at each corner with 5% OCV and 10% on the typical-only SRAM views, so
@@ -70,7 +71,7 @@ Other figures
      - tce_top (final)
    * - sign-off verdict
      - SIGNOFF PASS, 28 passed
-     - SIGNOFF FAIL, 28 passed, electrical failed on its stale pending row only; electrical PASS with the row removed
+     - SIGNOFF PASS, 30 passed, with the pending row removed (in r39 itself FAIL on that row alone)
    * - outline and pins
      - the base's (frozen: pins, pin order, outline)
      - the base's

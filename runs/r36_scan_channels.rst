@@ -114,7 +114,11 @@ the old slew miss, which sign-off fails once nothing fails under it::
 The worst slew was 285.3 ps at SS in the base top (_33921_/Y, a data net
 in the spine) and 312.8 ps in the final one (_22497_/Y). The rows were
 removed (commit 0c1fc07), and ``signoff run --only electrical`` on r39's
-build then passed both tops, 13 of 13 items each.
+build then passed both tops, 13 of 13 items each. A full sign-off of both
+tops on the same build, with signoff/pending empty, then gave::
+
+    SIGNOFF PASS tce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tce_top_final: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Both slices signed off as in r37. Every project check passed on both
 revisions with its bad input failing as it must: scan shift, the

@@ -742,7 +742,7 @@ the record of the run that shows it.
    * - r39
      - 2cfcc94
      - tce_top
-     - make signoff in r37's build folder (not a clean checkout), 101 channel buffers; every sign-off check passes but the stale pending row's item (SIGNOFF FAIL); electrical PASS with the row removed; flat timing passes
+     - make signoff in r37's build folder (not a clean checkout), 101 channel buffers; every sign-off check passes but the stale pending row's item (SIGNOFF FAIL); with the row removed, sign-off run again on the build: SIGNOFF PASS (29 passed); flat timing passes
      - +30.4
      - 0
      - +17.9 (FF)
@@ -753,7 +753,7 @@ the record of the run that shows it.
    * - r39
      - 2cfcc94
      - tce_top_final
-     - the same, with the final slices
+     - the same, with the final slices; SIGNOFF PASS (30 passed) with the row removed
      - +30.4
      - 0
      - +17.9 (FF)

@@ -30,9 +30,10 @@ arrive before the error. The clean `make signoff` of that RTL (r34, commit
 b873cb0) signed off both slices, but both tops failed on one pin's slew.
 The top now routes the scan wires through the channels between the slices
 on M6 and buffers them at the channels' ends (commits 9c24ff4 and 2cfcc94).
-Every level of both revisions and every project check pass on that layout
-in r39, which is a `make signoff` in the build folder of an interrupted
-clean run, not one from a clean checkout, so it is no release.
+Every level of both revisions gives SIGNOFF PASS and every project check
+passes on that layout in r39 and the tops' sign-off run again after it. r39 is a
+`make signoff` in the build folder of an interrupted clean run, not one from
+a clean checkout, so it is no release.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ drop, power, SRAM paths) are estimates.
 | Target | Limit | base revision (r39) | final revision (r39) |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** (27 passed); electrical failed only on its pending row, which no longer matched a miss, and passes with the row removed (`signoff run --only electrical` on r39's build, 13 of 13 items) | **SIGNOFF FAIL** (28 passed), the same |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) with signoff/pending empty, run again on r39's build; in r39 itself SIGNOFF FAIL on the stale pending row alone | SIGNOFF PASS (30 passed), the same |
 | core_clk 943 ps, slice | setup and hold slack at least 0 at SS, TT and FF | +7.1 ps, hold +3.6 ps (FF) | +6.1 ps, hold +8.0 ps (FF) |
 | core_clk and fab_clk, top | setup and hold slack at least 0 | +30.4 ps, hold +17.9 ps (FF) | +30.4 ps, hold +17.9 ps (FF) |
 | flat timing across the hierarchy | slack at least 0, every mode and corner | setup +30.4 ps, hold +2.8 ps (FF) | setup +13.1 ps, hold +6.0 ps (FF) |
@@ -83,11 +84,13 @@ its bad input failing as it must. `signoff run --release` on r33's build
 passed at every level as well. The hand-off of release 1.0.1 goes out from
 r33's routed databases.
 
-The current sources are not signed off. In r39 every level of both
-revisions and every project check pass, but the tops' sign-off gave SIGNOFF
-FAIL on the pending rows of the earlier slew miss, which nothing failed
-under any more. signoff/pending is now empty, and a sign-off of the tops'
-electrical check alone then passes, 13 of 13 items. What is open:
+The current sources are not signed off by the project's own definition,
+which asks for one clean-checkout `make signoff`. In r39 every project
+check passed, and the tops' sign-off gave SIGNOFF FAIL only on the pending
+rows of the earlier slew miss, which nothing failed under any more. With
+signoff/pending empty, a sign-off run again on r39's build gave SIGNOFF PASS
+at both tops (29 and 30 passed), and the slices had passed in r39 itself.
+What is open:
 
 - A `make signoff` of the current sources from a clean checkout. r37, the
   one started this way, was stopped in its top build by a kill meant for a
