@@ -73,7 +73,7 @@ $(BUILD)/%/image.hash: FORCE
 	$(call stamp,flow/common/image.py)
 
 $(BUILD)/%/views.hash: FORCE
-	$(call stamp,flow/common/abstract.tcl flow/common/timing_model.tcl $(call openroad_common,$*))
+	$(call stamp,flow/common/abstract.tcl flow/common/timing_model.tcl flow/common/view_limits.tcl $(call openroad_common,$*))
 
 # One stage of a level, with its log and run time
 define stage

@@ -74,8 +74,8 @@ endef
 # Top views
 # The stamp holds the hash of everything that their sessions read, the slice views handed off with the
 # revision among them, so the views are written again only when that changes.
-handoff_top_reads = flow/common/top_abstract.tcl flow/common/top_timing_model.tcl flow/common/blocks.tcl \
-  flow/common/backend.tcl flow/common/openroad.tcl flow/common/test_mode.tcl flow/common/settings.tcl \
+handoff_top_reads = flow/common/top_abstract.tcl flow/common/top_timing_model.tcl flow/common/view_limits.tcl \
+  flow/common/blocks.tcl flow/common/backend.tcl flow/common/openroad.tcl flow/common/test_mode.tcl flow/common/settings.tcl \
   $(sort $(wildcard flow/tce_top/*)) $(sort $(wildcard constraints/tce_top_*.sdc)) $($(1)_tce_top_database) \
   $(foreach corner,$(handoff_corners),$($(1)_tce_top_signoff)/parasitics/$(corner).spef) \
   $(foreach view,$(handoff_views),$(HANDOFF)/$(1)/tce_slice/tce_slice_$(view).lib)

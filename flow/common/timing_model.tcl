@@ -52,6 +52,12 @@ if {$routed} {
 set lib_file $build_dir/${top}_$view.lib
 write_timing_model -library_name ${top}_$view -cell_name $top $lib_file
 
+# Find the slew limits of the inputs
+# Their search runs after the model is written, since one run before it changed the model's clock-to-output
+# arcs by up to 15 ps at SS.
+source flow/common/view_limits.tcl
+set slew_limits [input_slew_limits]
+
 # Drop the supply pins, and the clock tree paths of a placed level
 # The model lists the supply ports as signal inputs, which neither the RTL nor the abstract has as such. A
 # placed level has no clock tree, so its tree path would be the delay of the bare clock net (several ns),
@@ -94,4 +100,7 @@ if {$dropped != $expected} {
 set stream [open $lib_file w]
 puts -nonewline $stream [join $kept "\n"]
 close $stream
+
+# Give the inputs their slew limits
+add_input_slew_limits $lib_file $slew_limits
 puts "Saved $lib_file"

@@ -49,6 +49,12 @@ set_propagated_clock [all_clocks]
 set lib_file $::env(VIEW_FILE)
 write_timing_model -library_name ${top}_$view -cell_name $top $lib_file
 
+# Find the slew limits of the inputs
+# Their search runs after the model is written, since one run before it changed the model's clock-to-output
+# arcs by up to 15 ps at SS.
+source flow/common/view_limits.tcl
+set slew_limits [input_slew_limits]
+
 # Drop the supply pins
 # The model lists the supply ports as signal inputs, which neither the RTL nor the abstract has as such.
 set supplies {}
@@ -82,4 +88,7 @@ if {$dropped != [llength $supplies]} {
 set stream [open $lib_file w]
 puts -nonewline $stream [join $kept "\n"]
 close $stream
+
+# Give the inputs their slew limits
+add_input_slew_limits $lib_file $slew_limits
 puts "Saved $lib_file"
