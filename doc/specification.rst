@@ -548,7 +548,11 @@ a wire across one cannot be buffered on the way. Global routing keeps the
 horizontal runs in both channels on M6, the horizontal signal layer with the
 least resistance, and the route repair drives each run through a channel
 from a buffer at its spine end, with a second one at its scan strip end in
-the western channel.
+the western channel. The scan pins of u_slice1 and u_slice3 face the die's
+east edge, and their wires reach them through the eastern channel and the
+strip east of those slices; the strips along the die's north and south edges
+beyond that column are closed to M4 and M6, so that no such wire takes the
+longer way round the slice on the lower layers.
 
 Slice
 ~~~~~

@@ -31,14 +31,65 @@ proc set_layout_rc {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-# Take the global routing capacity out of the level's listed regions
+# Take the global routing capacity out of the level's listed regions, and close the edge strips
 proc set_region_adjustments {} {
-  if {![info exists ::route_region_adjustments]} {
-    return
+  if {[info exists ::route_region_adjustments]} {
+    foreach {layer adjustment region} $::route_region_adjustments {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
   }
-  foreach {layer adjustment region} $::route_region_adjustments {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  if {[info exists ::route_edge_strip_layers]} {
+    close_edge_strips $::route_edge_strip_layers
   }
+}
+
+# Close the strips between the east slice column and the die's north and south edges to the given layers
+# Each strip runs from half the halo west of the column to the die's east edge. The obstructions stay in the
+# database, so that every later global and detailed route keeps out of the strips; a stage that starts from a
+# database that has them adds none.
+proc close_edge_strips {layers} {
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tce_slice"} {
+      set box [$inst getBBox]
+      lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $slices] != 4} {
+    error "expected 4 slices, found [llength $slices]"
+  }
+  set column [lrange [lsort -integer -index 0 $slices] 2 3]
+  set left [expr {min([lindex $column 0 0], [lindex $column 1 0]) - [ord::microns_to_dbu [expr {$::macro_halo / 2}]]}]
+  set bottom [expr {min([lindex $column 0 1], [lindex $column 1 1])}]
+  set top [expr {max([lindex $column 0 3], [lindex $column 1 3])}]
+  set die [$block getDieArea]
+  set strips [list [list $left [$die yMin] [$die xMax] $bottom] [list $left $top [$die xMax] [$die yMax]]]
+  set existing {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set added 0
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {$y1 <= $y0} {
+      continue
+    }
+    foreach name $layers {
+      if {[list $name $x0 $y0 $x1 $y1] in $existing} {
+        continue
+      }
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "no layer $name"
+      }
+      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+      incr added
+    }
+  }
+  puts [format "Edge strips: %d obstructions added, north from y %.3f, south to y %.3f um, from x %.3f um" \
+    $added [ord::dbu_to_microns $top] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $left]]
 }
 
 # Split the clock leaves whose registers lie far apart

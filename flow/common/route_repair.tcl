@@ -247,6 +247,7 @@ proc buffer_channel_crossings {buffer_cell reach} {
     }
 
     # Drive each crossing from the channel's spine end, and its far side from the other end
+    # The resizer appends a number to a new buffer's name, so each buffer is found as its loads' new driver.
     set far_count 0
     foreach crossing $crossings {
       lassign $crossing load_pins driver_far far_buffer
@@ -254,13 +255,15 @@ proc buffer_channel_crossings {buffer_cell reach} {
       insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
         -location [list [ord::dbu_to_microns $mouth_x] [ord::dbu_to_microns $mouth_y]] \
         -buffer_name $name -net_name ${name}_net
+      set spine_buffer [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
+      lappend ::channel_nets [[$spine_buffer findITerm Y] getNet]
       if {$far_buffer} {
-        # The resizer appends a number to the buffer's name, so the buffer is found as the loads' new driver.
-        set spine_buffer [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
         set far_loads [expr {$driver_far ? [get_pins [$spine_buffer getName]/A] : $load_pins}]
         insert_buffer -buffer_cell $buffer_cell -load_pins $far_loads \
           -location [list [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $mouth_y]] \
           -buffer_name ${name}_far -net_name ${name}_far_net
+        set far_driver [[[[sta::sta_to_db_pin [lindex $far_loads 0]] getNet] getFirstOutput] getInst]
+        lappend ::channel_nets [[$far_driver findITerm Y] getNet]
         incr far_count
       }
       incr count
@@ -269,11 +272,23 @@ proc buffer_channel_crossings {buffer_cell reach} {
       $far_count of them at its far end too"
   }
 }
+set channel_nets {}
 buffer_channel_crossings BUFx12f_ASAP7_75t_$primary_vt 20
 
-# Repair slew and capacitance on the data wires
-# The margin also covers the change of the edited nets from their estimates to the detailed route.
+# Repair slew and capacitance on the data wires, the channel runs aside
+# The margin also covers the change of the edited nets from their estimates to the detailed route. The resizer
+# estimates a channel buffer's wire as a straight line over the slice, so it would buffer it again from the spine,
+# where the routers take the wire round the slice: with the slices' input limits, six wires from the eastern
+# channel's mouth got a second buffer 20 to 28 um up or down the spine, and u_slice1/scan_in[5] read 407 ps at
+# SS (r40). The channel runs are left to their own buffers while the resizer repairs the rest, and are open to
+# the hold repair again after it.
+foreach net $channel_nets {
+  $net setDoNotTouch 1
+}
 repair_design -slew_margin $route_slew_margin -verbose
+foreach net $channel_nets {
+  $net setDoNotTouch 0
+}
 
 # Repair hold in both modes at both corners
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose

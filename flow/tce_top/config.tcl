@@ -130,25 +130,24 @@ set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # 5 um inside each end, so the horizontal runs take M6. Each region reaches one gcell (0.57 um) past the channel's
 # edges over the slices, where no track is free anyway, because with its edges on the channel's gcells the router
 # still gave M2 or M4 tracks in the edge gcells to six wires.
-#
-# Keep the east column's wires off the die's north and south edges
-# A wire from the spine to a pin on the east edge of u_slice1 or u_slice3 has two ways round the slice: along the
-# die's edge beyond the slice's outer side, or through the channel and up or down the east strip. The global
-# router took the first for the pins far from the channel, running up to 101 um of M3 along the spine and 113 um
-# of M4 along the edge, and u_slice1/scan_in[7] read 393 ps at SS (r39), while the channel route runs on M6 and
-# M5. The edge strips beyond the column get no M4 or M6 tracks, M2 and M3 being closed east of x = 235 um already,
-# so those wires take the channel. The regions start at the halo before the column and reach a gcell into it.
 set route_region_adjustments {
   M2 1.0 {235.0 0.0 345.6 206.55}
   M3 1.0 {235.0 0.0 345.6 206.55}
   M2 1.0 {17.1 99.75 117.42 108.87}
   M4 1.0 {17.1 99.75 117.42 108.87}
   M4 1.0 {235.41 99.75 334.02 108.87}
-  M4 1.0 {229.0 204.6 345.6 206.55}
-  M6 1.0 {229.0 204.6 345.6 206.55}
-  M4 1.0 {229.0 0.0 345.6 3.57}
-  M6 1.0 {229.0 0.0 345.6 3.57}
 }
+
+# Keep the east column's wires off the die's north and south edges
+# A wire from the spine to a pin on the east edge of u_slice1 or u_slice3 has two ways round the slice: along the
+# die's edge beyond the slice's outer side, or through the channel and up or down the east strip. The routers
+# took the first for pins far from the channel, with up to 101 um of M3 along the spine and 113 um of M4 along
+# the edge, and u_slice1/scan_in[7] read 393 ps at SS (r39); the channel route runs on M6 and M5. A region
+# adjustment can't close the edge strips, because the global router leaves a region's first and last gcell rows
+# at their capacity, and these strips are the die's edge rows (r42 still ran 147 to 160 um of M4 along the north
+# edge). Routing obstructions on the horizontal signal layers close them instead, from half the halo west of the
+# column to the die's east edge, for the global and the detailed router alike.
+set route_edge_strip_layers {M2 M4 M6}
 
 # Slew aim on routed wires, in percent below the limit
 set route_slew_margin 20
