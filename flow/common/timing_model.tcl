@@ -54,9 +54,17 @@ write_timing_model -library_name ${top}_$view -cell_name $top $lib_file
 
 # Find the slew limits of the inputs
 # Their search runs after the model is written, since one run before it changed the model's clock-to-output
-# arcs by up to 15 ps at SS.
+# arcs by up to 15 ps at SS. A placed level's clocks are ideal, so its clock inputs take the others' limit.
 source flow/common/view_limits.tcl
-set slew_limits [input_slew_limits]
+set unchecked {}
+if {!$routed} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend unchecked [get_full_name $source]
+    }
+  }
+}
+set slew_limits [input_slew_limits $unchecked]
 
 # Drop the supply pins, and the clock tree paths of a placed level
 # The model lists the supply ports as signal inputs, which neither the RTL nor the abstract has as such. A

@@ -3,9 +3,11 @@
 # Slew limit of each input of a level: the lowest limit among the cell pins that it drives
 # write_timing_model gives a level's inputs no max_transition, so the level above would judge the wires into them
 # against no limit, although a standard cell with its limit stands behind each. An input that drives no cell pin
-# takes the lowest limit of the others, so that the level above judges every pin. Returns a dict from the input's
-# name to the limit in the libraries' time unit; an input whose loads show no limit stops the run.
-proc input_slew_limits {} {
+# takes the lowest limit of the others, so that the level above judges every pin, and so does each input named in
+# unchecked: OpenSTA checks no slew on an ideal clock's network, so a placed level's clock inputs show no limit.
+# Returns a dict from the input's name to the limit in the libraries' time unit; any other input whose loads show
+# no limit stops the run.
+proc input_slew_limits {{unchecked {}}} {
   set limits [dict create]
   set unloaded {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -13,6 +15,10 @@ proc input_slew_limits {} {
       continue
     }
     set name [$bterm getName]
+    if {$name in $unchecked} {
+      lappend unloaded $name
+      continue
+    }
     set net [$bterm getNet]
     if {$net eq "NULL"} {
       error "input $name has no net"
@@ -53,7 +59,7 @@ proc input_slew_limits {} {
     dict set limits $name $lowest
   }
   puts "Input slew limits: [expr {[dict size $limits] - [llength $unloaded]}] inputs from their loads,\
-    [llength $unloaded] unloaded at $lowest"
+    [llength $unloaded] unloaded or unchecked at $lowest"
   return $limits
 }
 
