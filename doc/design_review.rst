@@ -31,8 +31,9 @@ has been run, and results are entered there as the runs are made.
        to zero.
      - workload, kernels and dense runs, and gate-level simulation from
        random and all-ones starts
-     - runs pass; slice gate-level simulation passes from three random
-       starts and all ones (slice sign-off); top not run
+     - runs pass; gate-level simulation passes from three random starts
+       and from all ones at the slice and at the top, where sign-off
+       simulates the slices as RTL, in both revisions (r45)
    * - R2
      - Input row 31 of a 32-row layer is all zero, so no pair is issued for
        it, phase rows 31 and 32 never drain and sb_done never pulses. An
@@ -130,8 +131,9 @@ has been run, and results are entered there as the runs are made.
      - minor
      - The project's script reports the plan's figure beside sign-off's.
      - floorplan check in CI
-     - floorplan check in CI reports both figures (53.1% and 70.4%, r02);
-       at the end of r09 the slice is at 61.4% and 75.6%
+     - floorplan check in CI reports both figures; the signed-off slice
+       ends at 60.3% and 74.9%, 63.9% and 77.2% in the final revision
+       (r45)
    * - R11
      - With the upper and lower slices both in orientation N, a given pin
        lies at different distances from the spine's centre.
@@ -139,8 +141,10 @@ has been run, and results are entered there as the runs are made.
      - u_slice0 N, u_slice1 FN, u_slice2 FS, u_slice3 S.
      - placed timing of the broadcast paths to each slice, in the run
        record
-     - placed broadcast slack per slice in runs/ (r03); copy orientations
-       checked on the final top by check-slice-pins (r09)
+     - copy orientations checked on both revisions' tops by
+       check-slice-pins (r45); the broadcast paths are timed with the rest
+       of the top (r45), and no run since r03 reports their slack per
+       slice
    * - S1
      - A slice register write, or a layer configuration, follows rows in the
        stream and reaches the slices before those rows have drained, so

@@ -174,7 +174,10 @@ arcs therefore include the clock tree. The slice's views are timed on its
 flow's own extraction and the top's on the sign-off extraction that is
 handed off with it. Both use the functional constraints without the driving
 cell, because your cells drive the pins. scan_en and scan_mode are left
-free, and the scan pins have arcs too. The SRAM macros are the ASAP7
+free, and the scan pins have arcs too. Each input pin carries a
+max_transition, the lowest limit among the cell pins that it drives (320 ps
+at every corner, the ASAP7 cells' limit); an input that drives no cell takes
+the same figure. The SRAM macros are the ASAP7
 platform's fakeram and fakeregfile cells. Their Liberty has a single typical
 corner, and every SRAM path in the views is therefore an estimate.
 

@@ -498,8 +498,11 @@ The design has full scan with mux-D flip-flops (SDFH cells) in 40 chains.
 Each slice has 8 chains on scan_in and scan_out 8k to 8k + 7, and the top
 has 8 on 32 to 39. Every chain stays in one clock domain, so no lockup latch
 is needed. The slices' chains are all on core_clk, and the top's are split
-between core_clk and fab_clk by their flip-flop counts. Chain lengths are
-given in runs/. The reset synchronizers are left out of the chains.
+between core_clk and fab_clk by their flip-flop counts. In the routed
+netlists of r45 each slice chain holds 431 flip-flops (450 or 451 in the
+final revision), the top's six core_clk chains 824 to 834 and its two
+fab_clk chains 535 and 544 (make check-scan-shift prints each chain). The
+reset synchronizers are left out of the chains.
 
 In shift mode scan_mode holds every synchronized reset inactive and opens
 every clock gate, and both clocks run at 10 ns. The clock gates are ICG cells
@@ -550,9 +553,9 @@ least resistance, and the route repair drives each run through a channel
 from a buffer at its spine end, with a second one at its scan strip end in
 the western channel. The scan pins of u_slice1 and u_slice3 face the die's
 east edge, and their wires reach them through the eastern channel and the
-strip east of those slices; the strips along the die's north and south edges
-beyond that column are closed to M4 and M6, so that no such wire takes the
-longer way round the slice on the lower layers.
+strip east of those slices. Routing obstructions on M2, M4 and M6 close the
+strips along the die's north and south edges beyond that column, so that no
+such wire takes the way round the slice's outer side on the lower layers.
 
 Slice
 ~~~~~
