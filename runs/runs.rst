@@ -761,3 +761,80 @@ the record of the run that shows it.
      - 0
      - 71,384
      - r36_scan_channels.rst
+   * - r40
+     - 3e3f010's slice views on r39's route (trial)
+     - tce_top
+     - route repair of r39's detailed route with the slice inputs limited to 320 ps: 46 buffers against the limit, but u_slice1/scan_in[5] 407.25 ps at SS after the route (a repair buffer on the spine, the wire round the north edge on M3 and M4)
+     - +28.7
+     - 0
+     - +17.8 (FF, shift)
+     - 0
+     - 0
+     - 71,384
+     - r40_slice_input_slews.rst
+   * - r41
+     - 3e3f010
+     - both
+     - make signoff from a clean checkout, stopped in the slice build once r40 showed the miss
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r40_slice_input_slews.rst
+   * - r42
+     - c7fbc9d with r40's views (trial)
+     - tce_top
+     - from the global route on r39's placement: the edge-strip regions left the die's edge gcell rows open, and eight scan wires to the eastern slices ran 142 to 160 um of M4 along the edges; stopped in the route repair
+     - +35.9 (global route)
+     - 0
+     - +26.3 (SS, global route)
+     - 0
+     - -
+     - 71,384
+     - r40_slice_input_slews.rst
+   * - r43
+     - c7fbc9d
+     - both
+     - make signoff from a clean checkout, stopped in the slice build once r42 showed the regions' effect
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r40_slice_input_slews.rst
+   * - r44
+     - 01bf7ff
+     - both
+     - make signoff from a clean checkout, stopped in the slice build when CI failed on the placed views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r40_slice_input_slews.rst
+   * - r45
+     - 4fc6316
+     - tce_slice, tce_slice_final
+     - make signoff from a clean checkout, sign-off PASS at both; routed DEFs as r33's
+     - +7.1 / +6.1
+     - 0
+     - +3.6 / +8.0 (FF)
+     - as r33's
+     - 0
+     - 10,779
+     - r40_slice_input_slews.rst
+   * - r45
+     - 4fc6316
+     - tce_top, tce_top_final
+     - make signoff from a clean checkout: the eastern slices' scan wires through the channel; SIGNOFF FAIL at both tops on electrical alone (4 pins over 320 ps at SS, worst 604.5 ps at channel_west_3615655/A, none a slice pin); flat timing passes
+     - +35.6
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r40_slice_input_slews.rst

@@ -8,7 +8,7 @@ ASAP7 at 1.06 GHz as a top level (tce_top) with four hardened copies of one
 phase slice (tce_slice), 42 SRAM macros in all, with 128-bit AXI4-Stream
 input and output on an 800 MHz fabric clock.
 
-![tce_top, routed layout of r39: four slices around the spine, with the scan wires through the channels between them on M6](runs/tce_top_final.png)
+![tce_top, routed layout of r45: four slices around the spine, with the scan wires through the channels between them on M6](runs/tce_top_final.png)
 
 ## Releases
 
@@ -23,42 +23,40 @@ whose order changed from one session to the next, splits the top's clock
 leaves whose registers lay far apart at the clock-tree stage, and checks
 utilization as the specification states it.
 
-Since release 1.0.1 the RTL holds a weight packet in the tile buffer until
-its tlast has been checked, so that a packet rejected for its length writes
-no word into the slices (commit 9bef9c5). Both releases write the words that
-arrive before the error. The clean `make signoff` of that RTL (r34, commit
-b873cb0) signed off both slices, but both tops failed on one pin's slew.
-The top now routes the scan wires through the channels between the slices
-on M6 and buffers them at the channels' ends (commits 9c24ff4 and 2cfcc94).
-Every level of both revisions gives SIGNOFF PASS and every project check
-passes on that layout in r39 and the tops' sign-off run again after it. r39 is a
-`make signoff` in the build folder of an interrupted clean run, not one from
-a clean checkout, so it is no release.
+The current sources are not released. Against release 1.0.1 they hold a
+weight packet in the tile buffer until its tlast has been checked, so that
+a packet rejected for its length writes no word into the slices (both
+releases write the words that arrive before the error). The slices' and
+the top's timing views give each input the slew limit of the cells behind
+it (320 ps), so that the top's sign-off judges the wires into the slices.
+The top runs the scan wires that cross a slice column through the channel
+between the slices on M6, drives them from buffers at the channel's ends,
+and closes the strips beyond the east column along the die's north and
+south edges to M2, M4 and M6. In r45, a `make signoff` of these sources
+(commit 4fc6316) from a clean checkout, both slices sign off, but both tops
+fail on the slew at four of the top's own pins (signoff/pending).
 
 ## Targets and results
 
-The figures come from r39 (runs/r36_scan_channels.rst), a `make signoff`
-of commit 2cfcc94 in the build folder of r37, a clean-checkout `make
-signoff` of commit 9c24ff4 that was stopped in its top build. The two
-commits differ only in the top's route repair, so r39 took both slices and
-the top up to its detailed route from r37, and built the rest itself.
+The figures come from r45 (runs/r40_slice_input_slews.rst), `make
+signoff` of commit 4fc6316 on a fresh clone with an empty build folder.
 Release 1.0.1's figures are in its record, runs/r33_release_1_0_1.rst.
 Timing is at SS with 5% OCV, 10% on the typical-only SRAM views and the
 locked uncertainty. Figures that rest on the typical-only SRAM views (IR
 drop, power, SRAM paths) are estimates.
 
-| Target | Limit | base revision (r39) | final revision (r39) |
+| Target | Limit | base revision (r45) | final revision (r45) |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS (27 passed) | SIGNOFF PASS (28 passed) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) with signoff/pending empty, run again on r39's build; in r39 itself SIGNOFF FAIL on the stale pending row alone | SIGNOFF PASS (30 passed), the same |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed: electrical, the slew at 4 of the top's pins, signoff/pending) | SIGNOFF FAIL (28 passed; failed: electrical, the same 4 pins) |
 | core_clk 943 ps, slice | setup and hold slack at least 0 at SS, TT and FF | +7.1 ps, hold +3.6 ps (FF) | +6.1 ps, hold +8.0 ps (FF) |
-| core_clk and fab_clk, top | setup and hold slack at least 0 | +30.4 ps, hold +17.9 ps (FF) | +30.4 ps, hold +17.9 ps (FF) |
-| flat timing across the hierarchy | slack at least 0, every mode and corner | setup +30.4 ps, hold +2.8 ps (FF) | setup +13.1 ps, hold +6.0 ps (FF) |
-| clock-pin slew at TT | at most 60 ps | slice 17.2 ps, top 31.4 ps | slice 21.7 ps, top 31.4 ps |
-| data slew at SS | at most 320 ps | slice 295.5 ps, top 285.3 ps | slice 313.3 ps, top 312.8 ps |
+| core_clk and fab_clk, top | setup and hold slack at least 0 | +35.6 ps, hold +18.8 ps (FF) | +35.6 ps, hold +18.8 ps (FF) |
+| flat timing across the hierarchy | slack at least 0, every mode and corner | setup +35.6 ps, hold +3.0 ps (FF) | setup +13.1 ps, hold +6.2 ps (FF) |
+| clock-pin slew at TT | at most 60 ps | slice 17.2 ps, top 23.8 ps | slice 21.7 ps, top 23.8 ps |
+| data slew at SS | at most 320 ps | slice 295.5 ps; top 604.5 ps at channel_west_3615655/A, 4 pins over (pending); the slices' input pins under the limit | slice 313.3 ps; top 604.4 ps, the same 4 pins (pending) |
 | static IR drop, slice share | at most 1.0% | 0.898% VDD, 0.881% VSS | 0.968% VDD, 0.969% VSS |
-| static IR drop, top share | at most 2.0% | 1.269% VDD, 0.876% VSS | 1.270% VDD, 0.876% VSS |
-| summed IR drop | at most 3% per rail | 2.17% VDD, 1.76% VSS | 2.24% VDD, 1.84% VSS |
+| static IR drop, top share | at most 2.0% | 1.237% VDD, 0.848% VSS | 1.238% VDD, 0.848% VSS |
+| summed IR drop | at most 3% per rail | 2.13% VDD, 1.73% VSS | 2.21% VDD, 1.82% VSS |
 | DRC and LVS | no violation | both levels pass | both levels pass |
 | outlines and pin lists of the two revisions | identical, and equal to release 1.0's | identity check passes | |
 | throughput, the workload (bench_pixel_pass_cycles) | at most 16.8 | 16.44 | 16.44 |
@@ -67,10 +65,10 @@ drop, power, SRAM paths) are estimates.
 | slice utilization at the end, cells and taps over core less macros (no bound) | | 60.3% | 63.9% |
 | slice utilization at the end, sign-off's utilisation_pct (no bound) | | 74.9% | 77.2% |
 | SLVT share | at most 32% | 12.5% of a slice, 11.0% overall | 14.3% of a slice, 12.4% overall |
-| instances | about 124,000 | 4 x 27,748 + 35,328 = 146,320 | 4 x 29,573 + 35,328 = 153,620 |
+| instances | about 124,000 | 4 x 27,748 + 35,541 = 146,533 | 4 x 29,573 + 35,541 = 153,833 |
 
 The closure notes runs/closure_base.rst and runs/closure_final.rst give
-WNS and TNS per clock, mode and corner, and the other figures, of r39.
+WNS and TNS per clock, mode and corner, and the other figures, of r45.
 
 ## What is closed and what is open
 
@@ -80,54 +78,47 @@ once, for the rejected weight packet (commit 9bef9c5, runs/r34_rejected_weights.
 
 Release 1.0.1 is signed off: every level of both revisions gives SIGNOFF
 PASS in r33, and every project check passes on both revisions, each with
-its bad input failing as it must. `signoff run --release` on r33's build
-passed at every level as well. The hand-off of release 1.0.1 goes out from
-r33's routed databases.
+its bad input failing as it must. The hand-off of release 1.0.1 goes out
+from r33's routed databases.
 
-The current sources are not signed off by the project's own definition,
-which asks for one clean-checkout `make signoff`. In r39 every project
-check passed, and the tops' sign-off gave SIGNOFF FAIL only on the pending
-rows of the earlier slew miss, which nothing failed under any more. With
-signoff/pending empty, a sign-off run again on r39's build gave SIGNOFF PASS
-at both tops (29 and 30 passed), and the slices had passed in r39 itself.
-What is open:
+The current sources are not signed off. In r45 both slices give SIGNOFF PASS,
+and every project check passes on both revisions, each with its bad input
+failing as it must: scan shift through all 40 chains, the four-state reset
+check, flat timing in every mode and corner, summed IR drop, SLVT share,
+utilization, channels, slice pins, the throughput of the final revision's
+programming sequence, the hand-off, and the identity check of the two
+revisions against each other and against release 1.0. Both tops give
+SIGNOFF FAIL on one check, electrical, and pass every other (36 passed, 2
+failed). What is open:
 
-- A `make signoff` of the current sources from a clean checkout. r37, the
-  one started this way, was stopped in its top build by a kill meant for a
-  trial build, so r39 was made in its build folder.
-- Closed in both revisions in r39: the top's data slew (the scan wires
-  that cross a slice column run on M6 through the channel between the
-  slices and are buffered at the channel's ends), sign-off of both slices,
-  setup and hold at the top in both modes at every corner, DRC, LVS, IR
-  drop per level and summed, flat timing in every mode and corner, scan
-  shift through all 40 chains, the four-state reset check, SLVT share,
-  start utilization, channels, pin edges and order, the hand-off, and the
-  identity check of the two revisions against each other and against
-  release 1.0.
+- The top's data slew, both revisions (signoff/pending): in r45 four of
+  the top's pins are over 320 ps at SS, the worst 604.5 ps at
+  channel_west_3615655/A. Three are runs between the western channel's
+  spine end and the scan strip that the router took round the slice along
+  the die's north or south edge on M2 and M3 (about 300 um), and that the
+  route repair had kept from repair_design. The fourth, wire15549/A
+  (326.0 ps in the route repair's own report), is u_slice1/scan_out[5]'s
+  wire through the eastern channel and the east strip. No slice input pin
+  is among the four pins that the route repair's report lists over the
+  limit: the views now carry it, and the wires into the eastern slices run
+  through the channel on M6 and along the east strip on M5 (8 to 95 um).
 - Throughput: the workload takes 16.44 cycles per pixel and pass (16.37 in
   release 1.0.1), because each weight packet is now received before it is
   sent. Small layers with many passes lose more (*Design review*, "Weight
   packets held until their tlast").
-- Repeatable build: both slices' routed DEFs in r37 equal r33's, byte for
+- Repeatable build: both slices' routed DEFs in r45 equal r33's, byte for
   byte. The slices still run the cell mirroring pass, whose order can change
   between sessions, so the hazard is not removed. The top's was removed in
   release 1.0.1.
 - Weakness: the mutants check once failed to start a bench script that it
   had just written (Text file busy), with four sign-off runs side by side
   in CI. CI now runs each of them on four cores.
-- Weakness: a slice's timing view gives its input pins no transition
-  limit, so sign-off does not judge the slew at them. The wires round the
-  die's east edge to the eastern slices' scan inputs read up to 1,467 ps at
-  SS in r34 and 393.0 ps in r39 (OpenSTA with a lowered limit, not a
-  sign-off figure). Flat timing, which sees these edges, passes.
-- The design holds 146,320 instances against the specification's estimate
-  of about 124,000. In release 1.0.1's layouts hold buffers made up 4,208
+- The design holds 146,533 instances (153,833 in the final revision)
+  against the specification's estimate of about 124,000. In release 1.0.1's layouts hold buffers made up 4,208
   of each slice's cells (5,131 in the final revision) and 11,498 of the
   top's (scripts/area_breakdown.py on r33).
-- Run time: `make signoff` from a clean checkout took 3 hours 13 minutes on
-  this machine (r34, 11,564 s). In r37 the two slice builds took 5,051 and
-  5,059 s side by side, and in r39 the top's route repair and finishing took
-  2,200 s.
+- Run time: `make signoff` from a clean checkout took 3 hours 23 minutes on
+  this machine (r45, 12,193 s).
 
 ## Tools
 
@@ -144,7 +135,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make place` | both levels from RTL through placement, into build/ |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases/ |
 | `signoff run signoff/tce_slice.toml` | sign-off of the slice (run the slice first, then the top) |
-| `make signoff` | both revisions of every level from an empty build folder to GDS, sign-off of each level, the project's checks on each revision, the hand-off and the revisions' identity check (3 hours 13 minutes on this machine in r34) |
+| `make signoff` | both revisions of every level from an empty build folder to GDS, sign-off of each level, the project's checks on each revision, the hand-off and the revisions' identity check (3 hours 23 minutes on this machine in r45) |
 | `make final-sources` | the final revision's sources, the frozen ones with eco/final.patch applied, in build/final/src |
 | `make handoff`, `make check-revision-identity` | the hand-off views of both revisions in build/handoff, and the check that their outlines and pin lists are identical to each other and to release 1.0's (releases/1.0_outlines_and_pins.json) |
 | `make check-scan-shift`, `check-flat-timing`, `check-slvt`, `check-utilization`, `check-channels`, `check-slice-pins`, `check-ir-sum`, `throughput-sequence` | the project's own checks on the finished layouts and the final revision's bench, each with a `test-` target that runs its bad input |
