@@ -549,13 +549,19 @@ the western slices for their wires, which cross to the spine through the
 channel between the upper and the lower slice. The channels have no rows, so
 a wire across one cannot be buffered on the way. Global routing keeps the
 horizontal runs in both channels on M6, the horizontal signal layer with the
-least resistance, and the route repair drives each run through a channel
-from a buffer at its spine end, with a second one at its scan strip end in
-the western channel. The scan pins of u_slice1 and u_slice3 face the die's
-east edge, and their wires reach them through the eastern channel and the
-strip east of those slices. Routing obstructions on M2, M4 and M6 close the
-strips along the die's north and south edges beyond that column, so that no
-such wire takes the way round the slice's outer side on the lower layers.
+least resistance. The route repair puts a buffer at the channel's spine
+end of each wire across a column whose pins on the spine side lie more than
+20 um from that end. In the western channel a wire driven from
+the scan strip also gets a buffer at the channel's scan strip end, which
+drives the run through the channel, and so does a wire from the spine whose
+loads in the strip lie more than 20 um from that end. The scan pins of
+u_slice1 and u_slice3 face the die's east edge, and their wires reach them
+through the eastern channel and the strip east of those slices, which has no
+rows either. A wire into such a pin is driven from that buffer, and a scan
+output of those slices drives its wire itself to it. Routing obstructions on M2, M4 and M6 close the strips along the die's
+north and south edges beyond both columns, so that no wire takes the way
+round a slice's outer side, and obstructions on M3 and M5 in the east strip,
+open only at the slices' pins, put the vertical runs there on M7.
 
 Slice
 ~~~~~

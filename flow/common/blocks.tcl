@@ -41,39 +41,43 @@ proc set_region_adjustments {} {
   if {[info exists ::route_edge_strip_layers]} {
     close_edge_strips $::route_edge_strip_layers
   }
+  if {[info exists ::route_east_strip_layers]} {
+    close_east_strip {*}$::route_east_strip_layers
+  }
 }
 
-# Close the strips between the east slice column and the die's north and south edges to the given layers
-# Each strip runs from half the halo west of the column to the die's east edge. The obstructions stay in the
-# database, so that every later global and detailed route keeps out of the strips; a stage that starts from a
-# database that has them adds none.
-proc close_edge_strips {layers} {
+# Close the strips between each slice column and the die's north and south edges to the given layers
+# The strips beyond the west column run from half the halo west of the column, where the west strip's rows end,
+# to half the halo east of it, and those beyond the east column from half the halo west of the column to the
+# die's east edge, since the east strip has no rows. The obstructions stay in the database, so that every later
+# global and detailed route keeps out of the strips; a stage that starts from a database that has them adds none.
+proc slice_columns {} {
   set block [ord::get_db_block]
   set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "tce_slice"} {
       set box [$inst getBBox]
-      lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
     }
   }
   if {[llength $slices] != 4} {
     error "expected 4 slices, found [llength $slices]"
   }
-  set column [lrange [lsort -integer -index 0 $slices] 2 3]
-  set left [expr {min([lindex $column 0 0], [lindex $column 1 0]) - [ord::microns_to_dbu [expr {$::macro_halo / 2}]]}]
-  set bottom [expr {min([lindex $column 0 1], [lindex $column 1 1])}]
-  set top [expr {max([lindex $column 0 3], [lindex $column 1 3])}]
-  set die [$block getDieArea]
-  set strips [list [list $left [$die yMin] [$die xMax] $bottom] [list $left $top [$die xMax] [$die yMax]]]
+  set slices [lsort -integer -index 0 $slices]
+  return [list [lrange $slices 0 1] [lrange $slices 2 3]]
+}
+
+proc add_obstructions {boxes layers} {
+  set block [ord::get_db_block]
   set existing {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     lappend existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set added 0
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
-    if {$y1 <= $y0} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y1 <= $y0 || $x1 <= $x0} {
       continue
     }
     foreach name $layers {
@@ -88,8 +92,63 @@ proc close_edge_strips {layers} {
       incr added
     }
   }
-  puts [format "Edge strips: %d obstructions added, north from y %.3f, south to y %.3f um, from x %.3f um" \
-    $added [ord::dbu_to_microns $top] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $left]]
+  return $added
+}
+
+proc close_edge_strips {layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set half_halo [ord::microns_to_dbu [expr {$::macro_halo / 2}]]
+  foreach side {west east} column [slice_columns] {
+    set left [expr {min([lindex $column 0 0], [lindex $column 1 0]) - $half_halo}]
+    set right [expr {$side eq "east" ? [$die xMax] : max([lindex $column 0 2], [lindex $column 1 2]) + $half_halo}]
+    set bottom [expr {min([lindex $column 0 1], [lindex $column 1 1])}]
+    set top [expr {max([lindex $column 0 3], [lindex $column 1 3])}]
+    set strips [list [list $left [$die yMin] $right $bottom] [list $left $top $right [$die yMax]]]
+    set added [add_obstructions $strips $layers]
+    puts [format "Edge strips, %s column: %d obstructions added, north from y %.3f, south to y %.3f um, x %.3f to %.3f um" \
+      $side $added [ord::dbu_to_microns $top] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $left] \
+      [ord::dbu_to_microns $right]]
+  }
+}
+
+# Close the strip east of the east column to the given vertical layers, but at the slices' pins
+# The strip runs from the column's east edge to the die's east edge and over the column's height. Each pin on
+# the column's east edge keeps a window of the given half height about it, where a via from its M4 stub can land.
+proc close_east_strip {layers window} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set column [lindex [slice_columns] 1]
+  set left [expr {max([lindex $column 0 2], [lindex $column 1 2])}]
+  set bottom [expr {min([lindex $column 0 1], [lindex $column 1 1])}]
+  set top [expr {max([lindex $column 0 3], [lindex $column 1 3])}]
+  set window [ord::microns_to_dbu $window]
+  set gaps {}
+  foreach slice $column {
+    set inst [lindex $slice 4]
+    foreach iterm [$inst getITerms] {
+      set box [$iterm getBBox]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$box xMax] >= [lindex $slice 2]} {
+        lappend gaps [list [expr {[$box yMin] - $window}] [expr {[$box yMax] + $window}]]
+      }
+    }
+  }
+  set boxes {}
+  set y $bottom
+  foreach gap [lsort -integer -index 0 $gaps] {
+    lassign $gap gap_bottom gap_top
+    if {$gap_bottom > $y} {
+      lappend boxes [list $left $y [$die xMax] $gap_bottom]
+    }
+    set y [expr {max($y, $gap_top)}]
+  }
+  if {$top > $y} {
+    lappend boxes [list $left $y [$die xMax] $top]
+  }
+  set added [add_obstructions $boxes $layers]
+  puts [format "East strip: %d obstructions added on %s from x %.3f um, %d pin windows" $added $layers \
+    [ord::dbu_to_microns $left] [llength $gaps]]
 }
 
 # Split the clock leaves whose registers lie far apart

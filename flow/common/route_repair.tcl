@@ -119,8 +119,14 @@ foreach inst [$block getInsts] {
 }
 
 # Open the routing for edits
+# A level may give the repair's incremental routes layer adjustments of their own, over the common ones.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[info exists route_repair_layer_adjustments]} {
+  foreach {layer adjustment} $route_repair_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 set_region_adjustments
 global_route -start_incremental
@@ -147,11 +153,13 @@ split_slow_clock_leaves $route_clock_slew_ss
 # side. The resizer estimates such a wire as a straight line over the slices and buffers it near its driver:
 # wire1393/A read 344 ps at SS in r36, fed from a buffer 38 um south of the channel. A buffer at the
 # channel's spine end therefore takes over each such wire whose spine side reaches farther than the given reach
-# from it, so the run through the channel is driven from the channel's own end. Where the far side has rows at
-# the channel's other end (the scan strip), a second buffer there splits off the far side's run as well, since
-# scan_in[29]'s wire up the strip and through the channel read 303 ps at SS in r38. The west column is taken
-# first, so a wire that crosses both columns gets buffers at each channel. A wire driven by a slice from the far
-# side is left alone, since no buffer can stand between that pin and the channel.
+# from it, so the run through the channel is driven from, or ends at, the channel's own end. Where the far side
+# has rows at the channel's other end (the scan strip), a second buffer there splits off the far side's run as
+# well, since scan_in[29]'s wire up the strip and through the channel read 303 ps at SS in r38; a wire driven
+# from the far side always gets it, so that its run through the channel starts at a buffer. A slice pin on the
+# far side of a column without such rows (the east) drives its run itself, to the buffer at the spine end. The
+# west column is taken first, so a wire that crosses both columns gets buffers at each channel. Each run through
+# a channel is listed in channel_nets.
 proc buffer_channel_crossings {buffer_cell reach} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $buffer_cell]
@@ -216,9 +224,6 @@ proc buffer_channel_crossings {buffer_cell reach} {
         continue
       }
       lassign $driver driver_pin driver_x driver_y driver_far driver_block
-      if {$driver_far && $driver_block} {
-        continue
-      }
       if {$driver_far} {
         set loads $near
         set spine_pins $near
@@ -243,7 +248,8 @@ proc buffer_channel_crossings {buffer_cell reach} {
         set distance [expr {abs([lindex $pin 1] - $far_x) + abs([lindex $pin 2] - $mouth_y)}]
         set far_reach [expr {max($far_reach, $distance)}]
       }
-      lappend crossings [list [lmap pin $loads {lindex $pin 0}] $driver_far [expr {$far_rows && $far_reach > $reach}]]
+      lappend crossings [list [lmap pin $loads {lindex $pin 0}] $driver_far \
+        [expr {$far_rows && ($driver_far || $far_reach > $reach)}]]
     }
 
     # Drive each crossing from the channel's spine end, and its far side from the other end
@@ -256,16 +262,14 @@ proc buffer_channel_crossings {buffer_cell reach} {
         -location [list [ord::dbu_to_microns $mouth_x] [ord::dbu_to_microns $mouth_y]] \
         -buffer_name $name -net_name ${name}_net
       set spine_buffer [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
-      lappend ::channel_nets [[$spine_buffer findITerm Y] getNet]
       if {$far_buffer} {
         set far_loads [expr {$driver_far ? [get_pins [$spine_buffer getName]/A] : $load_pins}]
         insert_buffer -buffer_cell $buffer_cell -load_pins $far_loads \
           -location [list [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $mouth_y]] \
           -buffer_name ${name}_far -net_name ${name}_far_net
-        set far_driver [[[[sta::sta_to_db_pin [lindex $far_loads 0]] getNet] getFirstOutput] getInst]
-        lappend ::channel_nets [[$far_driver findITerm Y] getNet]
         incr far_count
       }
+      lappend ::channel_nets [[$spine_buffer findITerm [expr {$driver_far ? "A" : "Y"}]] getNet]
       incr count
     }
     puts "Channel: [llength $crossings] wires across the $side column buffered at its channel's spine end,\

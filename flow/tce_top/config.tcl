@@ -138,16 +138,36 @@ set route_region_adjustments {
   M4 1.0 {235.41 99.75 334.02 108.87}
 }
 
-# Keep the east column's wires off the die's north and south edges
-# A wire from the spine to a pin on the east edge of u_slice1 or u_slice3 has two ways round the slice: along the
-# die's edge beyond the slice's outer side, or through the channel and up or down the east strip. The routers
-# took the first for pins far from the channel, with up to 101 um of M3 along the spine and 113 um of M4 along
-# the edge, and u_slice1/scan_in[7] read 393 ps at SS (r39); the channel route runs on M6 and M5. A region
-# adjustment can't close the edge strips, because the global router leaves a region's first and last gcell rows
-# at their capacity, and these strips are the die's edge rows (r42 still ran 147 to 160 um of M4 along the north
-# edge). Routing obstructions on the horizontal signal layers close them instead, from half the halo west of the
-# column to the die's east edge, for the global and the detailed router alike.
+# Keep the wires that cross a slice column off the die's north and south edges
+# A wire between the spine and the outer side of a slice column has two ways round the column's slice: through
+# the channel, or along the die's edge beyond the slice. The routers took the edge for pins far from the channel:
+# up to 101 um of M3 along the spine and 113 um of M4 along the edge to u_slice1/scan_in[7], which read 393 ps at
+# SS (r39), and about 300 um of M2 and M3 from the western channel's spine end round u_slice0 or u_slice2 to the
+# scan strip, up to 604 ps (r45). A region adjustment can't close the edge strips, because the global router
+# leaves a region's first and last gcell rows at their capacity, and these strips are the die's edge rows (r42
+# still ran 147 to 160 um of M4 along the north edge). Routing obstructions on the horizontal signal layers close
+# them instead, for the global and the detailed router alike: beyond the west column from half the halo west of
+# the column, where the scan strip's rows end, to half the halo east of it, and beyond the east column from half
+# the halo west of the column to the die's east edge.
 set route_edge_strip_layers {M2 M4 M6}
+
+# Run the wires up and down the east strip on M7
+# u_slice1/scan_out[5] drives its wire 89 um down the east strip on M5 and 114 um through the eastern channel on
+# M6 to the spine, and read 326 ps at SS at its load (r45); no buffer can stand on the way, since neither the strip
+# nor the channel has rows. The platform's wire figures give M7 0.65 times the resistance of M5 per um, and M3
+# has about twice M5's. Routing obstructions on M3 and M5 cover the strip over the column's height, except a
+# window 0.5 um above and below each of the slices' signal pins on their east edge, where a via from the pin's M4
+# stub lands, so that the vertical runs take M7.
+set route_east_strip_layers {{M3 M5} 0.5}
+
+# Give the repair's incremental routes all of M6
+# With the common 15% derating the global router finds about 50 tracks of M6 through the western channel, and
+# about 50 wires cross it there, in the first global route as after the repair's channel buffers. The repair's
+# incremental route, which reroutes only the edited nets, then found no way through the channel for some of its
+# runs: r45 took three round the slice along the die's edge, and with the edge strips closed it stopped
+# (GRT-0232, r47). The channel holds about 100 free M6 tracks, so the repair's incremental routes take M6 at its
+# full capacity; the detailed router routes every net again from these guides.
+set route_repair_layer_adjustments {M6 0.0}
 
 # Slew aim on routed wires, in percent below the limit
 set route_slew_margin 20
