@@ -33,7 +33,7 @@ has been run, and results are entered there as the runs are made.
        random and all-ones starts
      - runs pass; gate-level simulation passes from three random starts
        and from all ones at the slice and at the top, where sign-off
-       simulates the slices as RTL, in both revisions (r45)
+       simulates the slices as RTL, in both revisions (r51)
    * - R2
      - Input row 31 of a 32-row layer is all zero, so no pair is issued for
        it, phase rows 31 and 32 never drain and sb_done never pulses. An
@@ -133,7 +133,7 @@ has been run, and results are entered there as the runs are made.
      - floorplan check in CI
      - floorplan check in CI reports both figures; the signed-off slice
        ends at 60.3% and 74.9%, 63.9% and 77.2% in the final revision
-       (r45)
+       (r51)
    * - R11
      - With the upper and lower slices both in orientation N, a given pin
        lies at different distances from the spine's centre.
@@ -142,8 +142,8 @@ has been run, and results are entered there as the runs are made.
      - placed timing of the broadcast paths to each slice, in the run
        record
      - copy orientations checked on both revisions' tops by
-       check-slice-pins (r45); the broadcast paths are timed with the rest
-       of the top (r45), and no run since r03 reports their slack per
+       check-slice-pins (r51); the broadcast paths are timed with the rest
+       of the top (r51), and no run since r03 reports their slack per
        slice
    * - S1
      - A slice register write, or a layer configuration, follows rows in the

@@ -499,7 +499,7 @@ Each slice has 8 chains on scan_in and scan_out 8k to 8k + 7, and the top
 has 8 on 32 to 39. Every chain stays in one clock domain, so no lockup latch
 is needed. The slices' chains are all on core_clk, and the top's are split
 between core_clk and fab_clk by their flip-flop counts. In the routed
-netlists of r45 each slice chain holds 431 flip-flops (450 or 451 in the
+netlists of r51 each slice chain holds 431 flip-flops (450 or 451 in the
 final revision), the top's six core_clk chains 824 to 834 and its two
 fab_clk chains 535 and 544 (make check-scan-shift prints each chain). The
 reset synchronizers are left out of the chains.

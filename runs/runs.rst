@@ -838,3 +838,69 @@ the record of the run that shows it.
      - 0
      - 71,384
      - r40_slice_input_slews.rst
+   * - r47
+     - 7d7bbbe without the repair's M6 adjustment, on r45's placement (trial)
+     - tce_top
+     - from the global route on r45's clock-tree database: both columns' edge strips and the east strip closed, no overflow, the east strip's verticals on M7, no detailed-route violation; the route repair's incremental global route stopped (GRT-0232), the western channel full at the router's M6 derating
+     - +5.1 (detailed route)
+     - 0
+     - -6.7 (FF, before the repair)
+     - 0 (first global route)
+     - 0
+     - 71,384
+     - r47_channel_runs.rst
+   * - r48
+     - 7d7bbbe on r47's route (trial)
+     - tce_top
+     - route repair to the end of its incremental global route, M6 at full capacity: every edited net routed, every channel run through its channel
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 71,384
+     - r47_channel_runs.rst
+   * - r49
+     - 7d7bbbe
+     - both
+     - make signoff from a clean checkout, stopped after a minute: the commit's signoff/pending still held the tops' slew rows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r47_channel_runs.rst
+   * - r50
+     - 7d7bbbe on r47's route (trial)
+     - tce_top
+     - whole route repair on 4 threads, stopped in its detailed route so that r51 had the machine
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 71,384
+     - r47_channel_runs.rst
+   * - r51
+     - 2906fa6
+     - tce_slice, tce_slice_final
+     - make signoff from a clean checkout, sign-off PASS at both; routed DEFs as r33's
+     - +7.1 / +6.1
+     - 0
+     - +3.6 / +8.0 (FF)
+     - as r33's
+     - 0
+     - 10,779
+     - r47_channel_runs.rst
+   * - r51
+     - 2906fa6
+     - tce_top, tce_top_final
+     - make signoff from a clean checkout (release 1.0.2): SIGNOFF PASS at both tops, every channel run through its channel, the east strip's runs on M7, worst slew 255.2 ps (270.7 ps final) at SS; every project check passes
+     - +28.5
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r47_channel_runs.rst
