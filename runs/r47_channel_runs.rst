@@ -162,3 +162,30 @@ picture runs/tce_top_final.png is KLayout's picture of r51's top
 
 The top has 35,549 cells (r45: 35,541), and the design 146,541 instances
 (153,841 in the final revision).
+
+r52: a clean make signoff of db46558 on a second machine
+--------------------------------------------------------
+
+r52 is ``make signoff`` of a fresh clone of db46558 (2906fa6's sources with
+the records of r47 to r51) with an empty build folder, on a machine that
+replaced r51's, started at 21:59 with CI beside it for its first 14
+minutes and nothing else. The driver ended with 38 passed, 0 failed, after
+14,727 s: the slices were built side by side in 4,512 and 4,586 s, and the
+top in 6,354 s.
+
+- Both slices' ECO DEFs equal r33's byte for byte (SHA-256 784942e9...
+  and 12c9091a...), as in r51.
+- tce_slice SIGNOFF PASS (27 passed), tce_slice_final SIGNOFF PASS (28),
+  tce_top SIGNOFF PASS (28), tce_top_final SIGNOFF PASS (29).
+- The 54 figures that sign-off's --record wrote to runs/signoff.csv equal
+  r51's, value for value. In the tops' sign-off reports: setup +28.5 ps at
+  SS, hold +14.8 ps at FF, no pin over the slew limit (worst 255.2 ps at SS
+  at _30567_/B; final revision 270.7 ps at u_slice2/reg_data[14]),
+  clock-pin slew 23.9 ps at TT, IR drop 1.237% VDD and 0.848% VSS (final
+  1.238% and 0.849%), all as in r51.
+- The project checks gave the same figures as in r51: flat timing (base
+  setup +28.5 ps, hold +3.0 ps at FF; final setup +13.1 ps, hold +6.2 ps
+  at FF) and summed IR drop (base 2.13% and 1.73%), among others.
+
+r51's routed top was not kept, so whether r52's top DEF equals it byte for
+byte is not known. r52's top final.def has SHA-256 28d01237...

@@ -904,3 +904,25 @@ the record of the run that shows it.
      - 0
      - 71,384
      - r47_channel_runs.rst
+   * - r52
+     - db46558
+     - tce_slice, tce_slice_final
+     - make signoff from a clean checkout on a second machine, sign-off PASS at both; routed DEFs as r33's
+     - +7.1 / +6.1
+     - 0
+     - +3.6 / +8.0 (FF)
+     - as r33's
+     - 0
+     - 10,779
+     - r47_channel_runs.rst
+   * - r52
+     - db46558
+     - tce_top, tce_top_final
+     - make signoff from a clean checkout on a second machine: SIGNOFF PASS at both tops, every sign-off figure as r51's; every project check passes (38 passed, 0 failed)
+     - +28.5
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 71,384
+     - r47_channel_runs.rst

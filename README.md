@@ -16,7 +16,7 @@ input and output on an 800 MHz fabric clock.
 |---|---|---|---|
 | 1.0 | 9e983a9 | r31 (runs/r31_release_make_signoff.rst) | SIGNOFF PASS at every level of both revisions in r31, with the slice's end utilization failing the check of that time. A clean rebuild of the same sources (r32, runs/r32_repeatable_top_tree.rst) did not repeat it: both tops failed on one clock pin's slew, 62.4 ps at TT against 60 ps. |
 | 1.0.1 | 581ba67 | r33 (runs/r33_release_1_0_1.rst) | SIGNOFF PASS at every level of both revisions, every project check passing (36 passed, 0 failed). A second build of the same commit gave the same routed DEF of the top and of both slices. |
-| 1.0.2 | 2906fa6 | r51 (runs/r47_channel_runs.rst) | SIGNOFF PASS at every level of both revisions, every project check passing (38 passed, 0 failed). Both slices' routed DEFs equal release 1.0.1's. |
+| 1.0.2 | 2906fa6 | r51 (runs/r47_channel_runs.rst) | SIGNOFF PASS at every level of both revisions, every project check passing (38 passed, 0 failed). Both slices' routed DEFs equal release 1.0.1's. r52, the same sources from a clean checkout on a second machine, gives the same verdicts and the same recorded figures. |
 
 Release 1.0.1 keeps release 1.0's RTL, synthesized netlists, outlines, pin
 positions and pin files. It removes the cell mirroring pass from the top,
@@ -102,7 +102,7 @@ What is open:
   release 1.0.1), because each weight packet is now received before it is
   sent. Small layers with many passes lose more (*Design review*, "Weight
   packets held until their tlast").
-- Repeatable build: both slices' routed DEFs in r51 equal r33's, byte for
+- Repeatable build: both slices' routed DEFs in r51 and r52 equal r33's, byte for
   byte. The slices still run the cell mirroring pass, whose order can change
   between sessions, so the hazard is not removed. The top's was removed in
   release 1.0.1.
@@ -114,8 +114,9 @@ What is open:
   of each slice's cells (5,131 in the final revision) and 11,498 of the
   top's (scripts/area_breakdown.py on r33).
 - Run time: `make signoff` from a clean checkout took 3 hours 46 minutes
-  on this machine (r51, 13,587 s), with a trial layout run and CI beside it
-  for part of the time (r45, alone: 12,193 s).
+  (r51, 13,587 s), with a trial layout run and CI beside it for part of
+  the time (r45, alone: 12,193 s); on the machine that replaced it, 4
+  hours 5 minutes (r52, 14,727 s).
 
 ## Tools
 
